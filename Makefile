@@ -20,7 +20,7 @@ BACKEND_STAMP = $(PYTHON) scripts/stamp.py --config flow/backend.mk
 VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
+.PHONY: signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
   check-floorplan-bad report-place report-ddr clean-flow FORCE
 
 all: place
@@ -38,7 +38,7 @@ $(STAMPS)/gplace: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ --after $< --sections Placement --files flow/scan_stitch.tcl flow/preplace_release.tcl
 
 $(STAMPS)/place: $(STAMPS)/gplace FORCE
-	@$(STAMP) $@ --after $< --sections Placement --files flow/place_repair.tcl flow/place_touchup.tcl
+	@$(STAMP) $@ --after $< --sections Placement --files flow/place_repair.tcl flow/place_touchup.tcl flow/route_rc.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(BACKEND_STAMP) $@ --after $< --sections "Clock tree" --files flow/post_cts.tcl flow/route_rc.tcl \
@@ -95,8 +95,11 @@ report-ddr: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
 	@echo "flow: clock tree"
-	$(ORFS) do-cts
-	@grep "^cts" $(LOGS)/4_1_cts.log
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null
+	@grep -q "^shift_hold: done" $(LOGS)/4_2_shift_hold.log || { echo "cts: the shift-mode hold repair failed"; exit 1; }
+	$(ORFS) do-4_cts
+	@grep -h "^cts\|^shift_hold: [0-9]" $(LOGS)/4_1_cts.log $(LOGS)/4_2_shift_hold.log
 
 # Global routing, antenna repair, detailed routing and fill cells
 route: $(RESULTS)/5_route.odb
@@ -118,6 +121,15 @@ $(RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(RESULTS)/6_final.odb
 	@echo "flow: seal ring and fill"
 	scripts/seal_fill.sh $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $@ > $(LOGS)/7_seal_fill.log 2>&1; \
 	  status=$$?; grep "^gds" $(LOGS)/7_seal_fill.log; exit $$status
+
+# Whole sign-off from a clean checkout: every stage to the sealed GDS, then the signoff command
+# with every group and both modes, then the project's own checks. It fails when signoff fails
+# or any own check is over its target.
+signoff: gds
+	@status=0; \
+	signoff run signoff/ptt_chip.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: passed"; else echo "make signoff: FAILED"; fi; exit $$status
 
 # Checks
 # Global placement held to the constraints, macros and supplies, then the legal placement to the floorplan

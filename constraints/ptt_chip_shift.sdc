@@ -28,12 +28,15 @@ set_input_delay -clock scan_clk -min 5.0 [get_ports scan_in*]
 set_output_delay -clock scan_clk -max 15.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 
-# Functional ports, held or ignored by the tester but timed against the same strobe
+# Functional ports, held or ignored by the tester while it shifts
 set functional_inputs [get_ports {lnk_d* ctl_d*}]
 set_input_delay -clock scan_clk -max 15.0 $functional_inputs
 set_input_delay -clock scan_clk -min 5.0 $functional_inputs
+# The tester strobes the functional outputs 5 ns before the end of the cycle, not in its
+# middle: the DDR falling-edge registers launch at the falling scan clock edge, half a cycle
+# in, and reach their pads (5 pF) 9 to 10 ns later at the slow corner, after a mid-cycle strobe.
 set functional_outputs [get_ports {trg_d* trg_clk rdo_d* rdo_clk}]
-set_output_delay -clock scan_clk -max 15.0 $functional_outputs
+set_output_delay -clock scan_clk -max 5.0 $functional_outputs
 set_output_delay -clock scan_clk -min 0.0 $functional_outputs
 
 # Derates

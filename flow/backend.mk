@@ -10,6 +10,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Leave setup a margin at the tree and at global routing, where the estimate still differs from
+# sign-off's extraction
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

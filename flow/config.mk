@@ -47,6 +47,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# Wire parasitics fitted to extraction, for every stage (flow/route_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/route_rc.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_row.tcl
@@ -60,6 +62,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
 export DONT_BUFFER_PORTS = 1
+# Repair slew and capacitance to 10% inside the Liberty limits, against the extraction
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export GPL_TIMING_DRIVEN = 0
 # Leave routability mode off: its congestion estimate (11% of tiles) ran far above global
 # routing, which found almost no overflow, and its inflation spread the cells by 40%

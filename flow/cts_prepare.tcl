@@ -24,6 +24,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_connect
 
+# Repair slew and capacitance on the nets that the functional mode holds constant
+# Case analysis on test_mode and scan_en makes their whole fan-out constant, so repair_design
+# skipped it: the routed chip of runs/route_first.rst had a 2.2 mm test-reset net driven by one
+# nand2_1 with a 5 ns slew. Free both, repair, and hold them again as the functional SDC does.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint -verbose
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # Take the macro clock pins off their nets until the tree is built
 # The tree builder gives the macros a tree of their own, which clocked the SRAMs up to
 # 1 ns ahead of the registers with a 0.6 ns slew at their pins. cts_macros.tcl feeds

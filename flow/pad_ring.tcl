@@ -93,3 +93,26 @@ connect_by_abutment
 # Add the bond pads
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-double($::env(IO_BONDPAD_SIZE))}]]
 remove_io_rows
+
+# Put each port pin on Metal5 under its bond pad
+# place_bondpad leaves the pins on the bond pads' TopMetal2, above the signal layers. The bond
+# pad has Metal2 to Metal5 under its opening, joined to TopMetal2, so a pin on Metal5 in the
+# same place is on the same net and keeps every signal net at or below Metal5.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] == "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+      }
+    }
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+      incr moved
+    }
+  }
+}
+puts "pad_ring: $moved port pins moved from TopMetal2 to Metal5"

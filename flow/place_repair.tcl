@@ -56,7 +56,8 @@ puts "Repair: [llength $kept] DDR output cells and nets kept out"
 # Repair setup
 estimate_parasitics -placement
 report_worst_slack -max
-repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
+# Repair to a margin: global routing reads setup worse than placement does
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
 report_worst_slack -max
 report_tns
 
