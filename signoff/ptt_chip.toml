@@ -8,6 +8,11 @@ synth = "build/flow/results/ihp-sg13g2/ptt_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ptt_chip/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ptt_chip/base/6_final_sealed.gds"
 
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells does: on this die
+# two of their six parts ran for over an hour (runs/route_first.rst)
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
