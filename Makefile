@@ -10,6 +10,9 @@ export TMPDIR ?= /tmp
 CONFIG = flow/config.mk
 RESULTS = $(BUILD)/results/ihp-sg13g2/ptt_chip/base
 LOGS = $(BUILD)/logs/ihp-sg13g2/ptt_chip/base
+# The ECO stage writes the flow variant 'eco', whose final database and GDS are signed off
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/ptt_chip/eco
+ECO_LOGS = $(BUILD)/logs/ihp-sg13g2/ptt_chip/eco
 REPORTS = $(BUILD)/reports/ihp-sg13g2/ptt_chip/base
 STAMPS = $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
@@ -20,7 +23,7 @@ BACKEND_STAMP = $(PYTHON) scripts/stamp.py --config flow/backend.mk
 VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
+.PHONY: eco signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
   check-floorplan-bad report-place report-ddr clean-flow FORCE
 
 all: place
@@ -50,7 +53,10 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	@$(BACKEND_STAMP) $@ --after $< --sections Finishing --files $(wildcard flow/finish_*.tcl)
 
-$(STAMPS)/gds: $(STAMPS)/final FORCE
+$(STAMPS)/eco: $(STAMPS)/final FORCE
+	@$(BACKEND_STAMP) $@ --after $< --files flow/eco.tcl
+
+$(STAMPS)/gds: $(STAMPS)/eco FORCE
 	@$(BACKEND_STAMP) $@ --after $< --files $(wildcard scripts/seal_fill.*)
 
 # Synthesis
@@ -108,26 +114,40 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 	@grep -h "^route\|GRT-0015\|ANT-0002" $(LOGS)/5_1_grt.log $(LOGS)/5_2_route.log
 
-# Final database, extracted timing and the GDS streamed from the flow's own folder
+# Final database and extracted timing of the routed chip
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
-	@echo "flow: final database and GDS"
-	$(ORFS) do-finish do-gds
+	@echo "flow: final database"
+	$(ORFS) do-finish
 	@grep "^final" $(LOGS)/6_report.log
 
+# ECO on the routed database for what the extracted timing still misses, then its final
+# report and the GDS streamed from the flow's own folder
+eco: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
+	@echo "flow: ECO on the routed database"
+	@for mode in shift func; do \
+	  ECO_MODE=$$mode $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_$$mode \
+	    > /dev/null 2>&1; \
+	  grep -q "^eco: done" $(ECO_LOGS)/6_0_eco_$$mode.log || { echo "eco: the $$mode session failed"; exit 1; }; \
+	done
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@grep -h "^eco: [0-9]\|^eco: .*violations" $(ECO_LOGS)/6_0_eco_shift.log $(ECO_LOGS)/6_0_eco_func.log
+	@grep "^final" $(ECO_LOGS)/6_report.log
+
 # Seal ring and fill in the top cell
-gds: $(RESULTS)/6_final_sealed.gds
-$(RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(RESULTS)/6_final.odb
+gds: $(ECO_RESULTS)/6_final_sealed.gds
+$(ECO_RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(ECO_RESULTS)/6_final.odb
 	@echo "flow: seal ring and fill"
-	scripts/seal_fill.sh $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $@ > $(LOGS)/7_seal_fill.log 2>&1; \
-	  status=$$?; grep "^gds" $(LOGS)/7_seal_fill.log; exit $$status
+	scripts/seal_fill.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $@ > $(ECO_LOGS)/7_seal_fill.log 2>&1; \
+	  status=$$?; grep "^gds" $(ECO_LOGS)/7_seal_fill.log; exit $$status
 
 # Whole sign-off from a clean checkout: every stage to the sealed GDS, then the signoff command
 # with every group and both modes, then the project's own checks. It fails when signoff fails
 # or any own check is over its target.
 signoff: gds
 	@status=0; \
-	signoff run signoff/ptt_chip.toml || status=1; \
+	signoff run signoff/ptt_chip.toml -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: passed"; else echo "make signoff: FAILED"; fi; exit $$status
 
@@ -158,7 +178,7 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	fi
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/ptt_chip.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/ptt_chip.toml -D build=$(BUILD) --early $(RESULTS)/3_place.odb
 
 # Continuous integration: function checks first, then the flow through placement
 ci:
@@ -173,8 +193,8 @@ clean-flow:
 CHECKS = build/checks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 PLACED_DB ?= $(RESULTS)/3_place.odb
-FINAL_DB ?= $(RESULTS)/6_final.odb
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
 ROUTED_DB ?= $(FINAL_DB)
 SCAN_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
 CLOCK_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(RESULTS)/4_cts.odb)
@@ -278,6 +298,6 @@ picture: $(RESULTS)/3_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.def runs/ptt_chip_place.png 1000
 
 # Layout picture of the routed chip
-picture-routed: $(RESULTS)/6_final.odb
+picture-routed: $(ECO_RESULTS)/6_final.odb
 	@echo "flow: routed layout picture"
-	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def runs/ptt_chip_routed.png 1000
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/ptt_chip_routed.png 1000

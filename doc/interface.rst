@@ -3,6 +3,11 @@ Savonlinna-PTT interface
 
 Savonlinna-PTT takes the pad hits of two sTGC quadruplets over four hit links, aligns each pad in time, forms logical pads, pairs them into towers and sends one trigger candidate per bunch crossing (BC). It keeps every BC for 512 BC and reads out the windows that an L1 accept selects. This document gives what you see at the ports and registers, with the cycle timing and reset behaviour needed to verify the chip from outside.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e37173f, the last commit that changed ``rtl/``. The routed runs after it (``runs/route_first.rst``, ``runs/route_second.rst``) called for changes to the flow, the constraints and the sign-off configuration only. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
 Clocks and cycle numbering
 --------------------------
 
@@ -300,4 +305,4 @@ Downlink bits captured from the fourth ``bc_clk`` rising edge after ``rst_n`` ri
 Test mode
 ---------
 
-With ``test_mode`` high, ``bc_clk`` clocks every register and ``scan_en`` selects shift. The four chains run from ``scan_in[c]`` to ``scan_out[c]``. In normal operation ``scan_out`` is driven low.
+With ``test_mode`` high, ``bc_clk`` clocks every register and ``scan_en`` selects shift. The four chains run from ``scan_in[c]`` to ``scan_out[c]``. In normal operation ``scan_out`` is driven low. The shift clock runs at 20 MHz (50 ns). The tester applies ``scan_in`` 5 to 15 ns after the rising clock edge and strobes ``scan_out`` in the middle of the cycle, 15 ns before the next rising edge. It ignores the functional outputs while it shifts and, where it samples them, strobes them 5 ns before the next rising edge, since the DDR falling-edge registers launch at the falling clock edge, half a cycle in. Each synchronizer's first stage is followed on its chain by its own second stage.

@@ -3,9 +3,11 @@
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree too, at the leaves and at the root
 export CTS_CLUSTER_SIZE = 8
-# Space the trunk buffers 200 um apart: at 100 um the 3 mm core_clk tree had 16 stages of
-# lightly loaded buf_16 (40 ps slew) and 2.7 ns of insertion at the slow corner
-export CTS_BUF_DISTANCE = 200
+# Space the trunk buffers 400 um apart. At 100 um the 3 mm core_clk tree had 16 stages of
+# lightly loaded buf_16 (40 ps slew) and 2.7 ns of insertion at the slow corner; at 200 um it
+# had 14 and 2.07 to 2.21 ns, which put the falling-edge registers, behind the input pad's
+# 1.25 ns falling delay, at up to 3.61 ns against the 3.5 ns target (runs/route_second.rst).
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
@@ -25,6 +27,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 
 # Finishing
+# Extract with the kit's OpenRCX rules, as sign-off does. The platform's own rules file read the
+# worst routed path of runs/route_second.rst 0.69 ns faster than sign-off's extraction did.
+# The platform's config.mk sets RCX_RULES after this file, hence the override.
+override export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # Plain fill only: the decap cells break M1.b next to some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 0

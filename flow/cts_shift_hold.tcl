@@ -25,6 +25,9 @@ proc shift_hold_report {stage} {
 
 shift_hold_report before
 set before [llength [get_cells -quiet hold*]]
+# A margin of 0.1 ns left 6 endpoints at -0.073 ns at the fast corner after routing
+# (runs/route_second.rst), which the ECO stage repairs. A margin of 0.3 ns took 6,249 hold
+# buffers, nearly one for every scan data input.
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -127,6 +127,42 @@ foreach inst $flops {
 }
 puts "Scan: [dict size $first_stages] synchronizer first stages"
 
+# Keep each synchronizer's first stage just ahead of the flop that it feeds
+# A first stage must feed its second stage and nothing else, so its Q may only go on to that
+# flop's scan input: followed by any other flop or by a lockup latch it fails the crossing check
+# (runs/route_second.rst). Take the first stages out of their domains here, and put each back
+# right before its second stage once the chains are laid out.
+proc second_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net == "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] == "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set leaders [dict create]
+foreach name [dict keys $first_stages] {
+  set inst [$block findInst $name]
+  set follower [second_stage $inst]
+  if {$follower == "NULL" || [dict exists $first_stages [$follower getName]]
+      || [lindex [clock_root $follower] 0] != [lindex [clock_root $inst] 0]} {
+    continue
+  }
+  dict set leaders [$follower getName] $inst
+}
+set held [lmap leader [dict values $leaders] {$leader getName}]
+foreach domain [dict keys $domains] {
+  dict set domains $domain [lmap inst [dict get $domains $domain] {
+    if {[$inst getName] in $held} continue
+    set inst
+  }]
+}
+puts "Scan: [dict size $leaders] first stages held next to their second stages"
+
 # Order a group of flops as a west-to-east snake over 50 um columns
 proc snake {insts} {
   set keyed {}
@@ -228,6 +264,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
+# Put each held first stage back right before its second stage
+set placed_leaders 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set rebuilt {}
+  foreach segment [dict get $segments $chain] {
+    lassign $segment domain members
+    set ordered {}
+    foreach inst $members {
+      if {[dict exists $leaders [$inst getName]]} {
+        lappend ordered [dict get $leaders [$inst getName]]
+        incr placed_leaders
+      }
+      lappend ordered $inst
+    }
+    lappend rebuilt [list $domain $ordered]
+  }
+  dict set segments $chain $rebuilt
+}
+if {$placed_leaders != [dict size $leaders]} {
+  utl::error FLW 947 "Only $placed_leaders of [dict size $leaders] synchronizer first stages found their second stage on a chain."
+}
+
 # Connect a scan input to a new or existing net
 set net_count 0
 proc chain_net {block driver} {
@@ -264,7 +322,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last_flops [lindex $last_segment 1]
   if {[dict exists $first_stages [[lindex $last_flops end] getName]]} {
     for {set index [expr {[llength $last_flops] - 2}]} {$index >= 0} {incr index -1} {
-      if {![dict exists $first_stages [[lindex $last_flops $index] getName]]} {
+      set candidate [[lindex $last_flops $index] getName]
+      if {![dict exists $first_stages $candidate] && ![dict exists $leaders $candidate]} {
         set swapped [lindex $last_flops $index]
         set last_flops [lreplace $last_flops $index $index]
         lappend last_flops $swapped

@@ -66,3 +66,13 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC in the record
      - see record
      - 677,354
+   * - route 2 (``route_second.rst``)
+     - 860ec1d
+     - GDS with seal ring and fill, whole sign-off
+     - -0.366 (core_clk, sign-off, slow; 1 endpoint)
+     - -0.366
+     - func +0.060 (sign-off, fast); shift -0.073 (sign-off, fast; 6 endpoints)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,525
+     - 687,231

@@ -2,11 +2,18 @@ include = "signoff/ptt_chip.limits.toml"
 design = "design.json"
 # The die is over 5 mm2 with six SRAMs, so every tool gets three times its time-out
 patience = 3
+# bc_clk and core_clk come from two pads, edge-aligned within 0.3 ns with three core periods to
+# a bunch crossing; the SDC times every path between them (specification, section Clocks and cycle numbering)
+related_clocks = [["bc_clk", "core_clk"]]
+
+# The flow's build folder; the routed chip is the ECO variant's (make eco)
+[vars]
+build = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/ptt_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ptt_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ptt_chip/base/6_final_sealed.gds"
+synth = "$build/results/ihp-sg13g2/ptt_chip/base/1_2_yosys.v"
+odb = "$build/results/ihp-sg13g2/ptt_chip/eco/6_final.odb"
+gds = "$build/results/ihp-sg13g2/ptt_chip/eco/6_final_sealed.gds"
 
 # The kit's extra DRC rules are left out, as a release of over 10,000 cells does: on this die
 # two of their six parts ran for over an hour (runs/route_first.rst)
@@ -63,10 +70,13 @@ name = ["lnk_d*", "ctl_d*"]
 modes = ["shift"]
 input_ns = [5.0, 15.0]
 
+# The tester strobes the functional outputs 5 ns before the end of the shift cycle: the DDR
+# falling-edge registers launch at the falling scan clock edge, half a cycle in, and reach the
+# 5 pF pads after a mid-cycle strobe (rdo output setup -0.60 ns against 15 ns, runs/route_first.rst)
 [[timing.port]]
 name = ["trg_*", "rdo_*"]
 modes = ["shift"]
-output_ns = [0.0, 15.0]
+output_ns = [0.0, 5.0]
 
 # Output pads at the board load
 [[timing.macro_pin]]
