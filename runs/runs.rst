@@ -76,3 +76,13 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 32,525
      - 687,231
+   * - route 3 (``route_third.rst``)
+     - 6f2985f
+     - GDS with seal ring and fill after the ECO stage, whole sign-off
+     - +0.106 (func, sign-off, slow)
+     - 0
+     - func +0.090, shift +0.051 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,223
+     - 679,466

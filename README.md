@@ -4,38 +4,38 @@ Savonlinna-PTT is the pad tower trigger chip for one azimuthal slice of a forwar
 
 ![Routed ptt_chip](runs/ptt_chip_routed.png)
 
-The picture shows the routed chip of runs/route_first.rst (`make picture-routed`; the placed chip is in runs/ptt_chip_place.png): the pad ring with the hit links and trigger output on the south edge in the board's order, the six SRAMs in one row along the north edge of the core with their pins facing south, and the standard cells and their wiring in the southern band.
+The picture shows the routed chip of runs/route_third.rst (`make picture-routed`; the placed chip is in runs/ptt_chip_place.png): the pad ring with the hit links and trigger output on the south edge in the board's order, the six SRAMs in one row along the north edge of the core with their pins facing south, and the standard cells and their wiring in the southern band.
 
 ## Status
 
-The design is not signed off. It has been taken through the clock tree, routing and a GDS with seal ring and fill, and the whole sign-off has been run once on that layout (runs/route_first.rst). LVS, grid, placement, macros, antennas, the corners and the SDC checks passed there, but several checks could not read the netlist because of a naming fault of the scan stitch, which is now fixed and not yet rerun, and setup, electrical and clock checks still fail. The figures below come from commit ca8c134 (the routed run) and commit 901ebb5 (placement and testbench) unless a row says otherwise.
+The routed chip of runs/route_third.rst passes the whole sign-off (`signoff run signoff/ptt_chip.toml`, every group, modes `func` and `shift`, slow, typical and fast corners) and the project's own checks. The figures below come from that run, made with the sources of commit 6f2985f; the verdict line is in runs/route_third.rst. The RTL is frozen at commit e37173f (specification, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one BC per 3 core cycles, no dead time | 3.0 core cycles per BC, 0 missed BC | bench `test=workload` |
 | Candidate latency | at most 15 core cycles at minimum and maximum deskew | 11 cycles at deskew 0 and 36 | bench `test=latency_min`, `test=latency_max` |
-| Setup at the slow corner, core_clk 8.3166 ns | no negative slack | -1.50 ns routed (249 endpoints, register bus into the deskew groups); +0.006 ns at placement | runs/route_first.rst, runs/place_repair.rst |
-| Setup, bc_clk and lnk_clk0 to 3 | no negative slack | +1.03 ns and +4.89 ns or more, routed (flow report) | runs/route_first.rst |
-| Hold at slow, typical and fast | no negative slack | func: met in sign-off; shift: -0.90 ns on functional paths between trees | runs/route_first.rst |
-| Hold buffers and delay cells | at most 8% of cell area | 0.01% (6 buffers) | `make hold-share`, runs/route_first.rst |
-| Insertion delay | 3.5 ns bc_clk and core_clk, 2.0 ns each lnk_clk | bc_clk 2.29, core_clk 2.25 rising and 3.63 falling (over), lnk_clk 0.90 at most | `make clock-report`, runs/route_first.rst |
-| Skew | 0.6 ns bc_clk and core_clk, 0.5 ns each lnk_clk | 0.044, 0.266, 0.017 at most; 0.314 across bc_clk and core_clk | `make clock-report` |
-| Relative insertion of core_clk and bc_clk at the fast corner | sets hold on every 3:1 crossing | +0.002 ns | `make clock-report` |
-| DDR outputs, 5.0 ns setup and 1.5 ns hold at each forwarded edge | no negative slack | rdo output setup -0.60 ns in shift mode; func met in sign-off | runs/route_first.rst |
-| Static IR drop | at most 2.5% per rail | not run (netlist fault) | open |
-| TopMetal2 spacing over 5 um lines | 5 um | 0 violations, smallest space 5.000 um | `make tm2-spacing` |
-| Router violations, antennas, LVS | none | 0, 0, LVS passed | runs/route_first.rst |
-| Placed cells | about 31,000 (planned) | 29,468, with DESKEW_TAPS at 36, the largest accepted | runs/deskew_taps.rst, runs/place_repair.rst |
-| Starting utilization | 52% | core sized for 52%; 53.6% placed, 57.2% routed | `make utilization` |
-| Die | pad-limited width, height from 52% | 4092.00 x 1277.64 um (5.228 mm2) | runs/place_repair.rst |
+| Setup, every clock, slow corner | no negative slack | func +0.106 ns, TNS 0; shift +8.749 ns or more at every corner | runs/route_third.rst |
+| Hold at slow, typical and fast | no negative slack | func +0.336 / +0.179 / +0.090 ns; shift +0.278 / +0.138 / +0.051 ns | runs/route_third.rst |
+| DDR outputs, 5.0 ns setup and 1.5 ns hold at each forwarded edge | no negative slack | setup +1.779 ns, hold +0.575 ns at the slow corner | runs/route_third.rst |
+| DDR hold margin at the falling forwarded edge (plan) | over 0.96 ns | 0.575 ns at the slow corner: **open** | runs/route_third.rst |
+| Hold buffers and delay cells | at most 8% of cell area | 0.19% (77 buffers, 1,257 um2) | `make hold-share` |
+| Insertion delay, slow corner | 3.5 ns bc_clk and core_clk, 2.0 ns each lnk_clk | bc_clk 1.666, core_clk 3.056 (falling-edge registers; rising 1.703), lnk_clk 0.873 at most | `make clock-report` |
+| Skew, slow corner | 0.6 ns bc_clk and core_clk, 0.5 ns each lnk_clk | 0.009, 0.131 rising and 0.167 falling, 0.014 at most; 0.131 across bc_clk and core_clk | `make clock-report` |
+| Relative insertion of core_clk and bc_clk at the fast corner | sets hold on every 3:1 crossing | +0.014 ns | `make clock-report` |
+| Static IR drop | at most 2.5% per rail | VDD 1.18% (14.1 mV), VSS 0.92% (11.1 mV) | sign-off `ir` |
+| TopMetal2 spacing over 5 um lines | 5 um | 0 violations | `make tm2-spacing` |
+| Router violations, antennas, DRC, LVS | none | 0, 0, DRC passed (extra rules not run; 832 Pad.fR markers inside the bond pads not counted), LVS 26 of 26 | runs/route_third.rst |
+| Placed cells | about 31,000 (planned) | 32,223 after routing (sign-off's count), 29,587 after placement | runs/route_third.rst |
+| Starting utilization | 52% | core sized for 52%; 53.8% placed, 57.3% routed | `make utilization` |
+| Die outline | pad-limited width, height from 52% | 4092.00 x 1277.64 um, die_area_um2 5,228,102.88 | sign-off figures |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | `make ci` |
-| Coverage | 90% of lines and branches | passed | `make ci` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | `make ci` |
 
-Closed: the specification and reference model, the full RTL of every unit, the self-checking testbench with its twelve runs, mutants and coverage in CI, the constraints for both modes, the flow through placement with the floorplan and scan checks in CI, and the back end through a sealed and filled GDS.
+Closed: the specification and reference model, the full RTL of every unit and its freeze, the self-checking testbench with its twelve runs, mutants and coverage in CI, the constraints for both modes, the flow from synthesis to a sealed and filled GDS with scan, clock trees, shift-mode hold repair and an ECO stage, the whole sign-off of the routed chip, and the project's own checks on it (`make own-checks`).
 
-Open: a second routed run with the lockup nets named apart, so that structure, equivalence, crossings, gate-level simulation of the final netlist, power and IR drop can run; the setup miss on the register bus into the deskew groups; the electrical misses after routing; shift-mode hold and output setup; the falling-edge insertion of core_clk, set by the input pad; the DDR falling-edge hold margin against the plan's allowance; and RTL freeze, which has not been declared. signoff/pending lists each with its figure.
+Open (signoff/pending): the DDR hold margin at the falling forwarded edge is 0.575 ns at the slow corner, below the 0.96 ns that the plan keeps for the receiver pad's slower falling edge, which sign-off does not model; and the locked limits give a planned size of 62,000 cells, twice the requirements' 31,000 placed cells, so the size check is looser than the requirements intend.
 
-The locked limits give a planned size of 62,000 cells, twice the requirements' 31,000 placed cells, so the size check is looser than the requirements intend. This is listed in signoff/pending. The port pins still lie on the bond pads' TopMetal2, so the routing check finds 57 nets above Metal5; the pad ring script must move them to Metal5.
+Limits of the sign-off run: the kit's extra DRC rules were left out, as a release of over 10,000 cells does (`[decks] extra_rules = false`); on this die two of their six parts ran for over an hour in runs/route_first.rst. The run was made in the build folder `build/flow_b` (`-D build=build/flow_b`); `make signoff` uses `build/flow`.
 
 ## Using the repository
 
@@ -47,8 +47,10 @@ It runs `signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mut
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | Flow stages; each saves its database under `build/flow` and reruns only when its inputs' content changes |
-| `make cts`, `make route`, `make final` | Later stages of the flow |
+| `make synth`, `make floorplan`, `make place` | Flow stages; each saves its database under `build/flow` (or `BUILD=...`) and reruns only when its inputs' content changes |
+| `make cts`, `make route`, `make final` | Later stages of the flow; the clock-tree stage ends with a shift-mode hold repair |
+| `make eco`, `make gds` | ECO on the routed database (shift-mode hold, then functional slew, capacitance, setup and hold), its final report and GDS, then the seal ring and fill |
+| `make signoff` | Every stage to the sealed GDS, then `signoff run signoff/ptt_chip.toml` and the own checks; fails when either fails |
 | `make ci` | The CI run above |
 | `make report-ddr` | DDR output margins per edge on a trial clock tree |
 | `make own-checks` | The project's own checks: scan shift through every chain, four-state reset check, insertion delay and skew, clock-path slew, hold-buffer share, utilization and TopMetal2 spacing (`make own-checks-bad` shows each failing on a bad input) |
