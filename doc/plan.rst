@@ -439,6 +439,8 @@ The hold window of the rising forwarded edge ends at a data change launched by t
 
 Sign-off timing checks 5.0 ns of setup and 1.5 ns of hold at the pins on both edges. The receiver's pad difference is outside that check, so the reported margin must exceed 0.96 ns for setup at the rising edge and for hold at the falling edge.
 
+On the routed chip of ``runs/route_third.rst`` the falling edge kept only 0.575 ns of hold at the slow corner, not the estimated 1.2 ns: the forwarded clocks' falling edge comes from a falling-edge register, which sees ``core_clk`` through the input pad's slower falling edge, while the data it must not overtake is launched on the rising edge. The ECO stage (``flow/eco.tcl``) therefore puts one ``sg13g2_dlygate4sd3_1`` ahead of each data bit's XOR on its rising-edge input. This moves only the rising-edge launches, which have the most setup to spare at the rising edge; the falling-edge launches and the forwarded clocks keep their paths. The margins after it are in ``runs/route_fourth.rst``.
+
 Pad ring and floorplan
 ----------------------
 

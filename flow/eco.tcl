@@ -66,6 +66,41 @@ source $::env(FLOW_SCRIPTS)/global_route.tcl
 
 remove_fillers
 global_route -start_incremental
+# Delay each DDR data bit's rising-edge launch by one sg13g2_dlygate4sd3_1 ahead of its XOR
+# The forwarded clocks' falling edge comes from a falling-edge register, which sees core_clk
+# through the input pad's slower falling edge, so the rising-edge data reached only 0.575 ns of
+# hold at that edge at the slow corner (runs/route_third.rst), against more than 0.96 ns that the
+# plan keeps for the receiver pad's own slower falling edge (plan, section DDR outputs). The
+# delay cell adds about 0.54 ns there and takes the same from the 2.0 ns of setup that the same
+# launch has at the rising edge. The falling-edge launches and the forwarded clocks keep their
+# paths.
+if {$mode == "func"} {
+  set delayed 0
+  foreach xor [get_cells -quiet {u_core.u_trg_out.u_ddr.g_data*.u_xor u_core.u_rdo_out.u_ddr_out.g_data*.u_xor}] {
+    set rising {}
+    foreach pin [get_pins -of_objects $xor -filter "direction==input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net != "" && [string match *rise_data* [get_full_name $net]]} {
+        lappend rising $pin
+      }
+    }
+    if {[llength $rising] != 1} {
+      utl::error FLW 961 "[get_full_name $xor] has [llength $rising] inputs from a rising-edge data register."
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [lindex $rising 0] \
+      -buffer_name ddr_hold_delay_${delayed}_ -net_name ddr_hold_delay_net_${delayed}_
+    set cell [sta::sta_to_db_inst [get_cells ddr_hold_delay_${delayed}_*]]
+    set location [[sta::sta_to_db_inst $xor] getLocation]
+    $cell setLocation [lindex $location 0] [lindex $location 1]
+    $cell setPlacementStatus PLACED
+    incr delayed
+  }
+  if {$delayed != 10} {
+    utl::error FLW 962 "Found $delayed DDR data XORs, not the 10 of trg_d and rdo_d."
+  }
+  puts "eco: $delayed DDR data bits delayed at their rising-edge launch"
+}
+
 if {$mode == "func"} {
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
