@@ -86,3 +86,13 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 32,223
      - 679,466
+   * - route 4 (``route_fourth.rst``)
+     - aa308f7
+     - ECO stage again on the routing of route 3, GDS, whole sign-off
+     - +0.106 (func, sign-off, slow)
+     - 0
+     - func +0.090, shift +0.051 (sign-off, fast); DDR falling-edge hold +1.158 (slow)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,234
+     - 679,634
