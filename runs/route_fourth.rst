@@ -105,3 +105,18 @@ Sign-off
 Figures: IR drop 1.178% on VDD (14.1 mV) and 0.923% on VSS (11.1 mV) against 2.5%; power 73.5 mW; 32,234 placed cells and 679,634 um2 of standard cells; utilization 57.3%; 2.79 m of signal wire and 271,208 vias; 0 router violations; 0 nets over the antenna rule; DRC with the kit's extra rules not run and 832 Pad.fR markers inside the bond pads noted and not counted; die 4092.00 x 1277.64 um.
 
 With this the plan's DDR margin is met and ``ddr_fall_hold_margin`` leaves signoff/pending.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff NUM_CORES=8`` was then run in a fresh clone of commit aa308f7 with an empty HOME and an empty build folder. It rebuilt every stage from synthesis to the sealed GDS, ran the whole sign-off and the own checks, and passed in 1 h 24 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   figures: ... cell_area_um2=6.7963e+05 wire_length_um=2.7899e+06 power_mw=73.501 setup_slack_ns=0.10647 hold_slack_ns=0.05143 ...
+   own-checks: PASS
+   make signoff: passed
+
+The placement, clock-tree and ECO lines of its log equal those of ``build/flow_b`` and ``build/flow_c``, and its figures equal the recorded ones of this run, so the staged results above are what ``make signoff`` makes.

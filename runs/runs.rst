@@ -96,3 +96,13 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 32,234
      - 679,634
+   * - release check (``route_fourth.rst``)
+     - aa308f7
+     - ``make signoff`` from a clean checkout: every stage, whole sign-off, own checks
+     - +0.106 (func, sign-off, slow)
+     - 0
+     - func +0.090, shift +0.051 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed
+     - 32,234
+     - 679,634

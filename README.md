@@ -35,7 +35,7 @@ Closed: the specification and reference model, the full RTL of every unit and it
 
 Open (signoff/pending): the locked limits give a planned size of 62,000 cells, twice the requirements' 31,000 placed cells, so the size check is looser than the requirements intend.
 
-Limits of the sign-off run: the kit's extra DRC rules were left out, as a release of over 10,000 cells does (`[decks] extra_rules = false`); on this die two of their six parts ran for over an hour in runs/route_first.rst. The results were made in stages in the build folders `build/flow_b` (synthesis to the routed database, runs/route_third.rst) and `build/flow_c` (a copy of it, where the ECO stage, the final report, the GDS and the seal ring were run again with the final `flow/eco.tcl`), and sign-off read them with `-D build=build/flow_c`; `make signoff` uses `build/flow`.
+Limits of the sign-off run: the kit's extra DRC rules were left out, as a release of over 10,000 cells does (`[decks] extra_rules = false`); on this die two of their six parts ran for over an hour in runs/route_first.rst. The results were made in stages in the build folders `build/flow_b` (synthesis to the routed database, runs/route_third.rst) and `build/flow_c` (a copy of it, where the ECO stage, the final report, the GDS and the seal ring were run again with the final `flow/eco.tcl`), and sign-off read them with `-D build=build/flow_c`. `make signoff NUM_CORES=8` was then run in a fresh clone of commit aa308f7 with an empty build folder: it rebuilt every stage, gave SIGNOFF PASS with the same figures (the record check passed) and passed the own checks, in 1 h 24 min (runs/route_fourth.rst).
 
 ## Using the repository
 
