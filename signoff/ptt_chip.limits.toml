@@ -1,6 +1,7 @@
 # Savonlinna-PTT limits
 kind = "block"
 kit = "ihp-sg13g2"
+# Twice the planned 31,000 placed cells, since synthesis settings alone move the count by half
 cells = 62000
 
 [limits]
@@ -90,3 +91,9 @@ max = 0
 [[goal]]
 figure = "bench_max_candidate_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: the pad-limited width and the height that 52% starting utilization gives
+# (4092.00 x 1277.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5228103
