@@ -13,6 +13,7 @@ LOGS = $(BUILD)/logs/ihp-sg13g2/ptt_chip/base
 # The ECO stage writes the flow variant 'eco', whose final database and GDS are signed off
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/ptt_chip/eco
 ECO_LOGS = $(BUILD)/logs/ihp-sg13g2/ptt_chip/eco
+ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/ptt_chip/eco
 REPORTS = $(BUILD)/reports/ihp-sg13g2/ptt_chip/base
 STAMPS = $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
@@ -23,7 +24,7 @@ BACKEND_STAMP = $(PYTHON) scripts/stamp.py --config flow/backend.mk
 VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: eco signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
+.PHONY: flow-timing ddr-margin correlation correlation-bad eco signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
   check-floorplan-bad report-place report-ddr clean-flow FORCE
 
 all: place
@@ -134,6 +135,22 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@grep -h "^eco: [0-9]\|^eco: .*violations" $(ECO_LOGS)/6_0_eco_shift.log $(ECO_LOGS)/6_0_eco_func.log
 	@grep "^final" $(ECO_LOGS)/6_report.log
+	$(MAKE) --no-print-directory flow-timing
+
+# Setup and hold of the final database in each mode and corner, one corner per session, each
+# at its own RC
+FLOW_TIMING = $(ECO_REPORTS)/flow_timing
+flow-timing:
+	@test -f $(ECO_RESULTS)/6_final.spef || { echo "flow-timing: $(ECO_RESULTS)/6_final.spef is missing"; exit 1; }
+	@mkdir -p $(FLOW_TIMING); rm -f $(FLOW_TIMING)/*.txt; \
+	for mode in func shift; do for corner in slow typ fast; do \
+	  ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef MODE=$$mode CORNER=$$corner OUT=$(FLOW_TIMING) \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads 2 scripts/flow_timing.tcl \
+	    > $(FLOW_TIMING)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  cat $(FLOW_TIMING)/$${mode}_$$corner.txt 2>/dev/null || { echo "flow-timing: $$mode $$corner failed"; status=1; }; \
+	done; done; exit $$status
 
 # Seal ring and fill in the top cell
 gds: $(ECO_RESULTS)/6_final_sealed.gds
@@ -198,7 +215,8 @@ FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
 ROUTED_DB ?= $(FINAL_DB)
 SCAN_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
 CLOCK_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(RESULTS)/4_cts.odb)
-OWN_CHECKS = scan-shift xcheck clock-report hold-share utilization tm2-spacing
+SIGNOFF_OUT ?= build/signoff/ptt_chip
+OWN_CHECKS = scan-shift xcheck clock-report hold-share utilization tm2-spacing correlation
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -246,6 +264,23 @@ utilization:
 tm2-spacing:
 	@mkdir -p $(CHECKS); $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(FINAL_GDS) --markers $(CHECKS)/tm2_markers.gds
 
+# DDR output margin at each forwarded edge and corner on the final database
+ddr-margin:
+	@test -f $(ECO_RESULTS)/6_final.spef || { echo "ddr-margin: $(ECO_RESULTS)/6_final.spef is missing"; exit 1; }
+	@mkdir -p $(CHECKS)/ddr_margin; status=0; \
+	for corner in slow typ fast; do \
+	  ODB=$(FINAL_DB) SPEF=$(ECO_RESULTS)/6_final.spef CORNER=$$corner OUT=$(CHECKS)/ddr_margin FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -exit -threads 2 scripts/ddr_margin.tcl > $(CHECKS)/ddr_margin/$$corner.log 2>&1 & \
+	done; wait; \
+	for corner in slow typ fast; do \
+	  grep "^ddr_margin\|^FAIL" $(CHECKS)/ddr_margin/$$corner.log; \
+	  test `grep -c "^ddr_margin" $(CHECKS)/ddr_margin/$$corner.log` = 8 || status=1; \
+	done; exit $$status
+
+# The flow's last timing against sign-off's, within 25 ps in each mode and corner
+correlation:
+	$(PYTHON) scripts/correlation.py --flow $(FLOW_TIMING) --report $(SIGNOFF_OUT)/report.json --database $(FINAL_DB)
+
 # Run a check on a bad input and require the expected failure
 # Arguments: target, command, pattern of the expected FAIL line, log
 define expect_failure
@@ -289,6 +324,11 @@ tm2-spacing-bad:
 	@mkdir -p $(CHECKS); $(KLAYOUT_PYTHON) tests/cases/make_bad_tm2.py $(CHECKS)/bad_tm2.gds
 	$(call expect_failure,tm2-spacing-bad,$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHECKS)/bad_tm2.gds,^FAIL TM2.bR violations: 1 ,$(CHECKS)/tm2_spacing_bad.log)
 
+correlation-bad:
+	rm -rf $(CHECKS)/correlation_bad; mkdir -p $(CHECKS); cp -r $(FLOW_TIMING) $(CHECKS)/correlation_bad
+	$(PYTHON) tests/cases/make_bad_correlation.py $(CHECKS)/correlation_bad/func_slow.txt
+	$(call expect_failure,correlation-bad,$(PYTHON) scripts/correlation.py --flow $(CHECKS)/correlation_bad --report $(SIGNOFF_OUT)/report.json,^FAIL correlation: the flow differs,$(CHECKS)/correlation_bad.log)
+
 # Layout picture of the placed chip for the README
 picture: $(RESULTS)/3_place.odb
 	@echo "flow: layout picture"
@@ -301,3 +341,4 @@ picture: $(RESULTS)/3_place.odb
 picture-routed: $(ECO_RESULTS)/6_final.odb
 	@echo "flow: routed layout picture"
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/ptt_chip_routed.png 1000
+include views.mk

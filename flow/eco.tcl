@@ -2,7 +2,8 @@
 #
 # Runs in two sessions, one for each mode, each through the flow's 'run' target with
 # FLOW_VARIANT=eco and ECO_MODE set. Both read the extraction of the base flow's final stage,
-# which uses the kit's OpenRCX rules as sign-off does, with the slow and fast corners loaded.
+# which uses the kit's OpenRCX rules as sign-off does, with the slow and fast corners loaded,
+# each at its own RC (flow/rc_corners.tcl).
 #   shift: reads the base flow's 6_final.odb with the shift-mode constraints and repairs hold,
 #          which the flow's own stages repair only at the clock tree; writes 6_0_eco_shift.odb.
 #   func:  reads 6_0_eco_shift.odb with the functional constraints and repairs slew and
@@ -26,7 +27,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/ptt_chip_$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $spef
+source $::env(FLOW_SCRIPTS)/rc_corners.tcl
+read_corner_spefs $spef $::env(RESULTS_DIR)/eco_${mode}_input $::env(CORNERS)
 set block [ord::get_db_block]
 
 proc eco_report {stage} {

@@ -67,8 +67,11 @@ set_propagated_clock [all_clocks]
 # Read the extracted parasitics, or estimate them from the placement
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
-  puts "clock_report: parasitics from $spef"
-  read_spef $spef
+  puts "clock_report: parasitics from $spef at the $corner corner's RC"
+  source $project/flow/rc_corners.tcl
+  set prefix [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid]]
+  read_corner_spefs $spef $prefix $corner
+  file delete ${prefix}_$corner.spef
 } else {
   puts "clock_report: no $spef, parasitics estimated from the placement"
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
