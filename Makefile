@@ -342,3 +342,4 @@ picture-routed: $(ECO_RESULTS)/6_final.odb
 	@echo "flow: routed layout picture"
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/ptt_chip_routed.png 1000
 include views.mk
+include paths.mk

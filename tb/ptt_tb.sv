@@ -95,6 +95,12 @@ module ptt_tb;
   real fe_offset_aligned[LINKS];
   bit drift_watch[LINKS];
 
+  // hits sent into the first BC of a link reset
+  bit probe_reset_start = 0;
+  int probe_fe[LINKS];
+  bit [11:0] probe_pair[LINKS];
+  int probe_accept_bc[$];
+
   // output decoders
   bit [5:0] trg_hi[SLOTS];
   bit [5:0] trg_lo[SLOTS];
@@ -202,6 +208,14 @@ module ptt_tb;
     fe_bc[k]++;
     fe_half[k] = 1;
     fe_pair[k] = model.front_end_word(k, fe_bc[k]);
+
+    // add the probe hits
+    // Keep them out of the model's record of the pair, since the model reads nothing from a link
+    // in the BC its reset starts and expects no hits there.
+    if (fe_bc[k] == probe_fe[k]) begin
+      fe_pair[k] |= probe_pair[k];
+      probe_fe[k] = LONG_AGO;
+    end
 
     // watch the drift from the phase of the marker
     fe_offset[k] = t - bc_start_time(fe_bc[k]);
@@ -630,6 +644,47 @@ module ptt_tb;
     if (last < NEVER) wait_until(last + 2);
   endtask
 
+  // Send hits in the word pairs read in BC close_bc, and accept that BC's entry.
+  // The CONTROL write holds the links in reset from the first core cycle of close_bc, and a link
+  // in reset delivers no hits, so the entry must hold none from these links (specification,
+  // sections Control downlink, Hit links and Resets).
+  function automatic void probe_reset_read(bit [3:0] links, int close_bc);
+    for (int k = 0; k < LINKS; k++) begin
+      int n;
+      if (!links[k]) continue;
+      n = close_bc - model.link[k].latency;
+      if (model.link[k].next_open != NEVER || model.link[k].open_bc >= close_bc - 2 || n <= model.link[k].fe_now + 1) begin
+        fail($sformatf("hits for the first BC of the reset of link %0d could not be planned", k));
+        continue;
+      end
+      probe_fe[k] = n;
+      probe_pair[k] = 12'($urandom_range(4095, 1));
+    end
+    l1a_at(close_bc + int'(model.l1_latency[8:0]));
+    probe_accept_bc.push_back(close_bc + int'(model.l1_latency[8:0]));
+  endfunction
+
+  // Require every probed entry to be read out whole and compared
+  task automatic expect_probe_events(int limit);
+    int last;
+    last = bc_now + limit;
+    foreach (probe_accept_bc[i]) begin
+      ptt_accept found;
+      found = null;
+      wait_until(probe_accept_bc[i]);
+      foreach (model.accepts[j]) if (model.accepts[j].bc == probe_accept_bc[i]) found = model.accepts[j];
+      if (found == null) begin
+        fail($sformatf("no L1 accept recorded in BC %0d for the first BC of a link reset", probe_accept_bc[i]));
+        continue;
+      end
+      while (found.state == 0 && bc_now < last) @(tick_done);
+      if (found.state != 1 || found.stale)
+        fail($sformatf("entry of BC %0d, the first BC of a link reset, was not read out whole", found.first));
+    end
+    progress($sformatf("%0d entries of first link-reset BCs read out", probe_accept_bc.size()));
+    probe_accept_bc.delete();
+  endtask
+
   // Hold links in reset; move gives each a new clock phase, random when phase is negative
   task automatic link_reset(bit [3:0] links, bit move, real phase, bit access_after, bit read_control);
     int start;
@@ -640,6 +695,7 @@ module ptt_tb;
     start = packet_start(0);
     close_bc = start + 33;
     for (int k = 0; k < LINKS; k++) if (links[k]) model.plan_link_reset(k, close_bc);
+    if (probe_reset_start) probe_reset_read(links, close_bc);
     control_shadow |= links;
     put_frame(start, 32, packet_bits(1, REG_CONTROL, {12'h000, control_shadow}));
     wait_until(close_bc);
@@ -1442,6 +1498,8 @@ module ptt_tb;
     wait_bc(40);
 
     // each link alone, at the shortest reset the downlink can give, with its clock in each third of a BC
+    progress("hits sent into the first BC of each link reset must stay out of its entry");
+    probe_reset_start = 1;
     for (int k = 0; k < LINKS; k++) begin
       for (int third = 0; third < 3; third++) begin
         progress($sformatf("link %0d reset alone, clock phase in third %0d of the BC", k, third));
@@ -1454,8 +1512,10 @@ module ptt_tb;
     // all four links together
     progress("all links reset together");
     link_reset(4'hF, 1, -1.0, 1, 0);
+    probe_reset_start = 0;
     wait_links_open();
     wait_bc(30);
+    expect_probe_events(400);
 
     // all links held and then rst_n
     progress("all links held, then rst_n");
@@ -1809,6 +1869,7 @@ module ptt_tb;
       fe_offset[k] = 0;
       fe_offset_aligned[k] = 0;
       drift_watch[k] = 0;
+      probe_fe[k] = LONG_AGO;
       $display("link %0d phase %.3f ns", k, link_phase[k]);
     end
 
