@@ -24,7 +24,7 @@ BACKEND_STAMP = $(PYTHON) scripts/stamp.py --config flow/backend.mk
 VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: flow-timing ddr-margin correlation correlation-bad eco signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
+.PHONY: drc-extra flow-timing ddr-margin correlation correlation-bad eco signoff picture picture-routed all ci ci-flow synth floorplan gplace place cts route final gds early check-floorplan \
   check-floorplan-bad report-place report-ddr clean-flow FORCE
 
 all: place
@@ -52,10 +52,10 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(BACKEND_STAMP) $@ --after $< --sections Routing --files flow/global_route.tcl $(wildcard flow/route_*.tcl)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	@$(BACKEND_STAMP) $@ --after $< --sections Finishing --files $(wildcard flow/finish_*.tcl)
+	@$(BACKEND_STAMP) $@ --after $< --sections Finishing --files $(wildcard flow/finish_*.tcl) flow/rc_corners.tcl
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	@$(BACKEND_STAMP) $@ --after $< --files flow/eco.tcl
+	@$(BACKEND_STAMP) $@ --after $< --files flow/eco.tcl flow/rc_corners.tcl
 
 $(STAMPS)/gds: $(STAMPS)/eco FORCE
 	@$(BACKEND_STAMP) $@ --after $< --files $(wildcard scripts/seal_fill.*)
@@ -161,12 +161,21 @@ $(ECO_RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(ECO_RESULTS)/6_final.odb
 
 # Whole sign-off from a clean checkout: every stage to the sealed GDS, then the signoff command
 # with every group and both modes, then the project's own checks. It fails when signoff fails
-# or any own check is over its target.
+# or any own check is over its target. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/ptt_chip.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/ptt_chip.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: passed"; else echo "make signoff: FAILED"; fi; exit $$status
+
+# Sign-off's DRC with the kit's extra rules on the sealed GDS, outside the verdict; the
+# configuration differs from signoff/ptt_chip.toml only in leaving the extra rules in
+drc-extra:
+	@mkdir -p build
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ptt_chip.toml > build/ptt_chip_extra_rules.toml
+	@grep -q "^extra_rules = true$$" build/ptt_chip_extra_rules.toml || { echo "drc-extra: no extra_rules line to change"; exit 1; }
+	signoff run build/ptt_chip_extra_rules.toml -D build=$(BUILD) --only drc --out build/signoff_extra_rules
 
 # Checks
 # Global placement held to the constraints, macros and supplies, then the legal placement to the floorplan

@@ -3,7 +3,7 @@ Savonlinna-PTT design review
 
 The implementation plan was checked against the requirements before design work began, by working concrete cases through it: area and pad counts against the floorplan, timing budgets across clock boundaries and corners, the clock and power plans, and the hazards of the design itself. Every finding below was fixed in the plan before the RTL was written. Rows R1 to R11 come from that review, and rows S1 to S3 are further cases that held for the plan and were found by reading it against the specification. The fixes of R1 and R10 were completed in the RTL after the first testbench run (run record ``runs/bench_first_run.rst``).
 
-The last column names what covers each finding. Bench runs are selected with ``+test=NAME``. "timing" and "crossings" are checks of the sign-off command, and the remaining entries are the project's own scripts. Entries marked planned belong to the next stage and have not been run yet. The results of every run are in the run records.
+The last column names what covers each finding. Bench runs are selected with ``+test=NAME``. "timing" and "crossings" are checks of the sign-off command, and the remaining entries are the project's own scripts. The figures of the routed chip come from the release run (``runs/release.rst``), and the results of every run are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,12 @@ The last column names what covers each finding. Bench runs are selected with ``+
      - In shift mode a chain passes through the triplicated link-reset bits and the reset synchronizer stages. A pattern could clear a domain during shift and erase its own chain segment.
      - serious
      - In test mode every domain takes its reset straight from ``rst_n`` after each synchronizer, configured link resets are blocked, and no chain ends on the first stage of a synchronizer. The reset crossings are declared separately for each mode.
-     - scan shift simulation through every chain (own script, planned), crossings
+     - ``make scan-shift`` on the final netlist: all four chains (1,617 to 1,635 flops and 9 or 10 lockup latches each) pass zeros, ones, alternating and random patterns, all 6,538 flops and latches hold 0 and 1 in shift, and none of the 1,419 reset nets falls during shift; crossings (sign-off) passes in both modes
    * - R4
      - With DDR data from the ``bc_clk`` tree and the forwarded clock from the ``core_clk`` tree, about 0.3 ns of hold was left after the falling forwarded edge at the slow corner, before the 0.96 ns receiver pad difference, the 0.3 ns pin relation and cross-tree OCV.
      - serious
      - Data and forwarded clock are launched by ``core_clk`` registers in one ``ptt_ddr_out`` cluster under the same last clock buffer. The plan carries the budget per edge and estimates about 1.2 ns of hold left.
-     - ``test=workload`` (data changes against the forwarded edges), timing on the routed database at all corners (planned), insertion delay and skew per clock (own script, planned)
+     - ``test=workload`` (data changes against the forwarded edges); timing of the routed chip at every corner (sign-off, and ``make ddr-margin`` per edge): hold at the falling edge at least 1.157 ns and setup at the rising edge at least 1.213 ns at the slow corner; ``make clock-report``: insertion at the slow corner 1.697 ns for ``bc_clk`` and 3.114 ns for the falling-edge ``core_clk`` registers against 3.5 ns, skew 0.010 ns and 0.183 ns against 0.6 ns, and ``core_clk`` minus ``bc_clk`` mean insertion +0.004 ns at the fast corner
    * - R5
      - A 5-bit delay setting reaches only 31 taps, so at 36 taps some could never be selected and at 24 taps a write of 25 to 31 chose a tap that does not exist. At about 96 cells a tap the accepted range moves the count by only about 2,300 cells, less than the synthesis recipe alone can.
      - serious
@@ -48,7 +48,7 @@ The last column names what covers each finding. Bench runs are selected with ``+
      - The 256x64 macro needs 1.05 to 1.11 ns of ``A_DIN`` hold at the slow corner with a real clock slew, which would take about 300 delay cells on rising-edge launches.
      - minor
      - The budget is 1.1 ns, and every macro input is launched from a falling-edge register in its wrapper.
-     - hold-buffer share on the routed database (own script, planned)
+     - ``make hold-share`` on the routed chip: 77 hold buffers and 10 delay cells, 0.21% of the standard-cell area against 8%; the worst hold at any SRAM input is +4.703 ns at the slow corner and +4.749 ns at the fast corner (final report of the flow)
    * - R8
      - 3,056 um of macros and a 120 um channel with 40 um halos on every side need about 3,496 um against about 3,407 um of core.
      - minor
