@@ -24,7 +24,8 @@ foreach mterm [$master getMTerms] {
     }
   }
   if {[$mterm getSigType] in {POWER GROUND}} {
-    lappend supplies "[$mterm getName] [$mterm getSigType] [llength [dict get $shapes [$mterm getName]]]"
+    set openings [llength [lsearch -all -index 0 [dict get $shapes [$mterm getName]] TopMetal2]]
+    lappend supplies "[$mterm getName] [$mterm getSigType] $openings"
   }
 }
 set pin_count [llength [$master getMTerms]]
