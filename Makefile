@@ -282,8 +282,8 @@ ddr-margin:
 	    $(OPENROAD) -no_init -exit -threads 2 scripts/ddr_margin.tcl > $(CHECKS)/ddr_margin/$$corner.log 2>&1 & \
 	done; wait; \
 	for corner in slow typ fast; do \
-	  grep "^ddr_margin\|^FAIL" $(CHECKS)/ddr_margin/$$corner.log; \
-	  test `grep -c "^ddr_margin" $(CHECKS)/ddr_margin/$$corner.log` = 8 || status=1; \
+	  grep "^ddr_margin.*worst\|^FAIL" $(CHECKS)/ddr_margin/$$corner.log; \
+	  test `grep -c "^ddr_margin.*worst" $(CHECKS)/ddr_margin/$$corner.log` = 8 || status=1; \
 	done; exit $$status
 
 # The flow's last timing against sign-off's, within 25 ps in each mode and corner

@@ -1,116 +1,301 @@
 Savonlinna-PTT integration notes
 ================================
 
-Savonlinna-PTT is delivered as a complete die, ``ptt_chip``, with its own pad ring and seal ring. These notes give what you need to place it on a board and bring it up. The behaviour at the ports and registers is defined in the specification (Savonlinna-PTT interface), and the pad ring, clocking and budgets are derived in the Savonlinna-PTT implementation plan.
+Savonlinna-PTT is delivered as a complete die, ``ptt_chip``, 4092.00 x 1277.64 um, with its own pad ring and seal ring. These notes give what you need to place it on a board and bring it up. The behaviour at the ports and registers is defined in the specification (Savonlinna-PTT interface), and the pad ring, clocking and budgets are derived in the Savonlinna-PTT implementation plan. Figures that were measured name the run that gave them. They come from the signed-off chip of release 1.0 (``runs/release.rst``).
+
+Pinout and supplies
+-------------------
+
+The die has 73 bond pads of 70 x 70 um, 80 um apart (81 um beside a supply pad), 57 for signals and 16 for supplies. ``doc/pinout.csv`` gives each pad with its signal, pad cell, edge, position and bond pad centre. It is written from the final database by ``make pinout``, so use it, not a copy, for the bonding diagram. Every edge is numbered in order: the south and north edges from west to east, the west and east edges from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads in order
+   * - South (43)
+     - ``lnk_d0[2:0]`` ``lnk_clk0`` ``lnk_d0[5:3]``, VDD, VSS, ``lnk_d1[2:0]`` ``lnk_clk1`` ``lnk_d1[5:3]``, IOVDD, IOVSS, ``trg_d[2:0]`` ``trg_clk`` ``trg_d[5:3]``, IOVSS, IOVDD, ``lnk_d2[2:0]`` ``lnk_clk2`` ``lnk_d2[5:3]``, VSS, VDD, ``lnk_d3[2:0]`` ``lnk_clk3`` ``lnk_d3[5:3]``
+   * - North (17)
+     - VDD, VSS, IOVDD, IOVSS, ``rdo_d[0]`` ``rdo_d[1]`` ``rdo_clk`` ``rdo_d[2]`` ``rdo_d[3]``, ``ctl_d[3]`` ``ctl_d[2]`` ``ctl_d[1]`` ``ctl_d[0]``, ``bc_clk``, ``core_clk``, VDD, VSS
+   * - West (7)
+     - ``rst_n`` ``test_mode`` ``scan_en`` ``scan_in[0]`` ``scan_in[1]`` ``scan_in[2]`` ``scan_in[3]``
+   * - East (6)
+     - ``scan_out[0]`` ``scan_out[1]``, VDD, VSS, ``scan_out[2]`` ``scan_out[3]``
+
+Buses run from their least significant bit, and each link's clock sits in the middle of its data pads. The south order follows the FPGA board that the chip replaces, so the front-end connectors stay as they are. ``bc_clk`` and ``core_clk`` sit side by side at the centre of the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - 1.2 V
+     - 5 each (south 2, north 2, east 1)
+     - The core ring and grid, the standard cells and the SRAMs
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 3 each (south 2, north 1)
+     - The pad ring only
+
+Connect every supply pad. The core grid is fed from every VDD and VSS pad, and the IR-drop figures below assume all of them. The 16 output pads share the three IOVDD and IOVSS pairs, and the ``scan_out`` pads on the east edge draw their pad supply around the corner from the south edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Requirement at the pins
+   * - ``core_clk``
+     - 120.24 MHz (8.3166 ns)
+     - From the same source as ``bc_clk``, such as one jitter cleaner, with a 50% duty cycle
+   * - ``bc_clk``
+     - 40.079 MHz (24.9498 ns)
+     - Every rising edge within 0.3 ns of every third rising edge of ``core_clk``
+   * - ``lnk_clk0`` to ``lnk_clk3``
+     - 80.16 MHz (12.475 ns)
+     - Forwarded with each link, any phase against the core clocks, and that phase may drift
+   * - ``bc_clk`` in test mode
+     - up to 20 MHz (50 ns)
+     - Shift clock of every scan chain
+
+Both core clocks must run during reset and for as long as the chip is in use. A duty-cycle error of ``core_clk`` takes hold margin from one edge of the forwarded clocks, because the falling-edge launches use it. The link FIFOs absorb the drift of each ``lnk_clk``, so a link that drifts by more than its FIFO margin underflows or overflows and must be reset (see the link alignment below).
+
+Every input takes a 1 ns transition. The links' data changes 1.5 to 6.2 ns after the rising edge of their clock, and ``ctl_d`` 2.0 to 12.0 ns after the rising edge of ``bc_clk``.
+
+Reset and bring-up
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 4 BC (100 ns)
+     - Every domain, released on each domain's own clock within 3 of its cycles
+   * - ``LNK_RESET`` bit *k* in ``CONTROL``
+     - 4 BC
+     - Link *k* alone; the rest of the chip runs on
+
+Bring the chip up in this order:
+
+#. Start ``bc_clk``, ``core_clk`` and the link clocks, and hold ``rst_n`` low for at least 4 BC.
+#. Release ``rst_n``. The downlink is accepted from the fourth rising edge of ``bc_clk`` after the release. The trigger and readout outputs start with their forwarded clocks from the fourth or fifth edge, and hold their reset values before that (``trg_d`` all ones, ``rdo_d`` zero, both clocks low).
+#. Send a BCR to the chip and to the front ends in the same BC, so that their BCIDs agree.
+#. Write the deskew settings, ``RD_BCID`` if its reset value does not suit, and the map.
+#. Align the links as described below.
+#. Clear the sticky ``STATUS`` bits, then enable the towers in ``TOWER_EN``.
+
+Enable the towers last. They reset disabled, and the map holds random contents until it is loaded. A configuration write takes effect in the second BC after its packet, from the first core cycle of that BC, or from the second for the ``DESKEW`` registers.
+
+Link alignment
+--------------
+
+A link carries no frame marker, so each link's word order and latency are set by an alignment after its reset. The front end must follow this procedure:
+
+#. Set the link's bit in ``LNK_RESET`` for at least 4 BC, then clear it.
+#. While the link is in reset and for at least 32 BC after the bit is cleared, send the alignment pattern instead of hits: in every BC whose front-end BCID is a multiple of 16, word A = 0x3F and word B = 0x21 (the marker), and A = B = 0x00 in all other BCs.
+#. The chip takes the first 0x3F followed directly by 0x21 as word A of the marker BC, and starts writing the link's FIFO from it. A marker that starts 4 BC or more after the bit is cleared is always taken, and one that starts 2 to 4 BC after it may be.
+#. The read side reads the marker in the first BC whose BCID is congruent to the link's field of ``RD_BCID`` modulo 16, and from then on exactly one entry each BC. The link latency *L* is the smallest value congruent to that field modulo 16 that exceeds the transport delay to the FIFO head.
+#. Read ``STATUS`` and ``LNK_FILL``. The link's aligned bit (``STATUS`` bits 15:12) must be set and its fill must be 3 to 5 entries. If it is not, change the link's ``RD_BCID`` field by the difference and repeat its reset.
+
+The link delivers hits 48 BC after its marker is read. A later link reset can be done one link at a time while the rest of the chip runs. An underflow or overflow (``STATUS`` bits 7:4 and 3:0) never realigns the link, and it changes the link latency by one BC: reset the link to align it again.
+
+Trigger and readout outputs
+---------------------------
+
+``trg_d[5:0]`` with ``trg_clk`` and ``rdo_d[3:0]`` with ``rdo_clk`` are DDR outputs with a forwarded clock. Each forwarded edge lies one core period (8.32 ns) after a data change and 4.16 ns before the next one, and your receiver samples on both edges. The budget at the pins is 5.0 ns of setup and 1.5 ns of hold at each edge, with a load of 5 pF on every output. Route each data bit with the same length as its forwarded clock.
+
+The margin beyond that budget was measured on the final database at each corner (``make ddr-margin``, sign-off's parasitics and the ``func`` constraints, worst bit of each group). At the rising edge the setup margin is that of the data launched with the rising ``core_clk`` edge, and the hold margin that of the falling launch. At the falling edge it is the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Corner
+     - Setup margin, rising edge (ns)
+     - Setup margin, falling edge (ns)
+     - Hold margin, rising edge (ns)
+     - Hold margin, falling edge (ns)
+   * - ``trg_d``
+     - slow
+     - 1.213
+     - 1.980
+     - 2.882
+     - 1.157
+   * - ``trg_d``
+     - typical
+     - 1.744
+     - 2.026
+     - 2.875
+     - 1.421
+   * - ``trg_d``
+     - fast
+     - 2.020
+     - 2.096
+     - 2.883
+     - 1.597
+   * - ``rdo_d``
+     - slow
+     - 1.336
+     - 1.779
+     - 2.748
+     - 1.190
+   * - ``rdo_d``
+     - typical
+     - 1.796
+     - 1.890
+     - 2.795
+     - 1.431
+   * - ``rdo_d``
+     - fast
+     - 2.019
+     - 1.991
+     - 2.839
+     - 1.603
+
+The margins include the 0.3 ns relation of the two clock pins and the 5% on-chip variation. The plan keeps 0.96 ns of them for a receiver pad whose falling edge is slower than its rising edge, at the falling edge for hold and at the rising edge for setup, and every figure above exceeds it.
+
+The output pads are ``sg13g2_IOPadOut16mA``. The 5 pF load is above their Liberty capacitance limit at the slow and typical corners (2.10 and 4.21 pF; 6.50 pF at the fast corner), but inside their delay tables, which run to 15 pF. At 5 pF the ``trg`` and ``rdo`` pads give these delays and slews, 10% to 90%, without derates (``make output-pads``, ``runs/output_pads.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Delay, rising (ns)
+     - Delay, falling (ns)
+     - Slew, rising (ns)
+     - Slew, falling (ns)
+   * - slow
+     - 3.39 to 3.50
+     - 3.25 to 3.26
+     - 2.08
+     - 2.02
+   * - typical
+     - 2.02 to 2.09
+     - 1.74 to 1.76
+     - 1.37
+     - 1.31
+   * - fast
+     - 1.42 to 1.47
+     - 1.12 to 1.14
+     - 0.98
+     - 0.94
+
+The 30 mA pad was not chosen. At 5 pF it is 0.10 to 0.19 ns slower than the 16 mA pad at every corner, its sharper edges draw more current through the three pad supply pairs, and the margins above do not need it. ``runs/output_pads.rst`` gives both pads' figures.
+
+Test mode and scan
+------------------
+
+Hold ``test_mode`` and ``scan_en`` low in normal operation. ``scan_out`` is then driven low.
+
+With ``test_mode`` high, ``bc_clk`` clocks every register and ``scan_en`` high selects shift. Every domain then takes its reset straight from ``rst_n``, and ``LNK_RESET`` cannot reset a link. Hold ``rst_n`` high while you shift. The four chains run from ``scan_in[c]`` to ``scan_out[c]``. A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock tree to another, and each synchronizer's first stage is followed on its chain by its own second stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan flops
+     - Falling-edge flops
+     - Lockup latches
+     - Shift cycles from ``scan_in`` to ``scan_out``
+   * - 0
+     - 1,635
+     - 65
+     - 9
+     - 1,634
+   * - 1
+     - 1,623
+     - 66
+     - 10
+     - 1,622
+   * - 2
+     - 1,617
+     - 65
+     - 10
+     - 1,616
+   * - 3
+     - 1,624
+     - 66
+     - 10
+     - 1,623
+
+The chain lengths and the shift of all four chains were checked on the final netlist by ``make scan-shift``. The falling-edge flops capture half a cycle after the rising edge, so a pattern must be generated for the netlist, not for a flat count of flops. The SRAMs are not in the chains and their BIST ports are tied off, so the memories are tested only in normal operation: the map through ``MAP_DATA``, the latency buffer and derandomizer through L1 readout.
+
+Shift at up to 20 MHz (50 ns). Apply ``scan_in`` 5 to 15 ns after the rising edge of ``bc_clk`` and strobe ``scan_out`` 15 ns before the next rising edge. If you sample the functional outputs during test, strobe them 5 ns before the next rising edge, because the DDR falling-edge registers launch at the falling clock edge. Both modes are signed off with these tester times (``constraints/ptt_chip_shift.sdc``).
+
+Power and IR drop
+-----------------
+
+The power was computed by sign-off from the switching activity of the bench run ``test=workload`` on the final netlist with extracted parasitics, at the typical corner (1.2 V, 25 C), with every clock at its nominal frequency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Total, ``func`` mode, typical corner
+     - 73.5 mW
+   * - Clock network, registers, logic
+     - 29.4, 32.3 and 2.4 mW
+   * - SRAMs, pads
+     - 1.8 and 7.6 mW
+   * - Internal, switching, leakage
+     - 54.7, 18.8 and 0.01 mW
+   * - Static IR drop, VDD
+     - 1.18% (14.1 mV) against 2.5%
+   * - Static IR drop, VSS
+     - 0.92% (11.1 mV) against 2.5%
+
+The IR drop is static, with the supplies ideal at the VDD and VSS pads. It leaves out the pads' own current, and the IOVDD and IOVSS rails were not analysed, since they feed no logic cell or macro.
 
 Hand-off views
 --------------
+
+``make views`` writes every view into ``build/flow/views`` from the final database that sign-off read, and ``make views-check`` reads each one back in the tool that uses it (``runs/views.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-   * - GDS
-     - Full layout of ``ptt_chip`` with seal ring and metal fill
-   * - Netlist
-     - Verilog netlist of ``ptt_chip`` with the pad ring, SRAM instances and scan chains
+     - File
+     - Made by
+     - Read back
+   * - GDS with seal ring and fill
+     - ``ptt_chip.gds``
+     - Copy of the sealed GDS that sign-off checked, with its sha256
+     - The sha256 equals sign-off's input
+   * - LEF abstract
+     - ``ptt_chip.lef``
+     - ``write_abstract_lef``, with every signal and supply pin on its bond pad's TopMetal2 opening
+     - OpenROAD with the kit's technology LEF: size, pins and each bond pad of ``doc/pinout.csv``
+   * - Netlists
+     - ``ptt_chip.v``, ``ptt_chip_pg.v``
+     - ``write_verilog``, without and with supply ports
+     - OpenSTA with the SPEF and SDC of each corner and mode
+   * - Parasitics
+     - ``ptt_chip_slow.spef``, ``_typ``, ``_fast``
+     - OpenRCX with the kit's rules, the capacitance scaled per corner as sign-off does
+     - As above; the slack equals sign-off's within 3 ps
    * - Constraints
-     - SDC for the two modes, ``constraints/ptt_chip_func.sdc`` and ``constraints/ptt_chip_shift.sdc``
-   * - Pinout
-     - Pad order and coordinates for each edge
-   * - LEF
-     - Abstract of the die with its bond pads
-   * - Liberty
-     - Timing model of the chip at its ports for the sign-off corners
-   * - SPEF
-     - Parasitics extracted from the routed design
+     - ``ptt_chip_func.sdc``, ``ptt_chip_shift.sdc``
+     - ``write_sdc`` after the clock tree, beside the hand-written ``constraints/*.sdc``
+     - As above
+   * - Timing models
+     - ``ptt_chip_MODE_CORNER.lib``, six files
+     - ``write_timing_model``, one corner per session, from constraints without a driving cell on the clock ports
+     - OpenSTA: each model loads and gives the port timing of its mode and corner
 
-The Makefile builds every view from a clean checkout with the installed tools. Which run the views come from, and whether that run is signed off, is stated in the README and the run records.
+The timing models carry the delays without the SDC's 5% derates, so apply your own on-chip variation when you use them. In the ``func`` models the forwarded clocks ``trg_clk`` and ``rdo_clk`` have no arc from ``core_clk``, so time the DDR outputs from the netlist, SPEF and SDC views, or use the margins above. The LEF covers every layer with obstructions except the bond pad openings, so it serves for floorplanning and bonding, not for routing into the die.
 
-Pinout
-------
-
-Every edge is listed in order. The south and north edges run from west to east, and the west and east edges from south to north. Supply pads are given by instance name.
-
-.. list-table:: South edge (43 pads)
-   :header-rows: 1
-
-   * - Positions
-     - Pads
-   * - 1 to 7
-     - ``lnk_d0[0]`` ``lnk_d0[1]`` ``lnk_d0[2]`` ``lnk_clk0`` ``lnk_d0[3]`` ``lnk_d0[4]`` ``lnk_d0[5]``
-   * - 8, 9
-     - ``u_pad_vdd_s0`` ``u_pad_vss_s0``
-   * - 10 to 16
-     - ``lnk_d1[0]`` ``lnk_d1[1]`` ``lnk_d1[2]`` ``lnk_clk1`` ``lnk_d1[3]`` ``lnk_d1[4]`` ``lnk_d1[5]``
-   * - 17, 18
-     - ``u_pad_iovdd_s0`` ``u_pad_iovss_s0``
-   * - 19 to 25
-     - ``trg_d[0]`` ``trg_d[1]`` ``trg_d[2]`` ``trg_clk`` ``trg_d[3]`` ``trg_d[4]`` ``trg_d[5]``
-   * - 26, 27
-     - ``u_pad_iovss_s1`` ``u_pad_iovdd_s1``
-   * - 28 to 34
-     - ``lnk_d2[0]`` ``lnk_d2[1]`` ``lnk_d2[2]`` ``lnk_clk2`` ``lnk_d2[3]`` ``lnk_d2[4]`` ``lnk_d2[5]``
-   * - 35, 36
-     - ``u_pad_vss_s1`` ``u_pad_vdd_s1``
-   * - 37 to 43
-     - ``lnk_d3[0]`` ``lnk_d3[1]`` ``lnk_d3[2]`` ``lnk_clk3`` ``lnk_d3[3]`` ``lnk_d3[4]`` ``lnk_d3[5]``
-
-The south order follows the FPGA board that the chip replaces, and the front-end connectors stay as they are.
-
-.. list-table:: Other edges
-   :header-rows: 1
-
-   * - Edge
-     - Pads in order
-   * - North (17)
-     - ``u_pad_vdd_n0`` ``u_pad_vss_n0`` ``u_pad_iovdd_n0`` ``u_pad_iovss_n0`` ``rdo_d[0]`` ``rdo_d[1]`` ``rdo_clk`` ``rdo_d[2]`` ``rdo_d[3]`` ``ctl_d[3]`` ``ctl_d[2]`` ``ctl_d[1]`` ``ctl_d[0]`` ``bc_clk`` ``core_clk`` ``u_pad_vdd_n1`` ``u_pad_vss_n1``
-   * - West (7)
-     - ``rst_n`` ``test_mode`` ``scan_en`` ``scan_in[0]`` ``scan_in[1]`` ``scan_in[2]`` ``scan_in[3]``
-   * - East (6)
-     - ``scan_out[0]`` ``scan_out[1]`` ``u_pad_vdd_e0`` ``u_pad_vss_e0`` ``scan_out[2]`` ``scan_out[3]``
-
-On the north edge ``bc_clk`` and ``core_clk`` sit side by side at the centre of the die, and the readout pads lie over the derandomizer in the west half. The exact coordinates are in the pinout view, and flow/pad_order.tcl places the pads in this order.
-
-The core supply (``vdd``, ``vss``) is 1.2 V and the pad supply (``iovdd``, ``iovss``) is 3.3 V. Connect every supply pad. The core grid is fed from every ``vdd`` and ``vss`` pad, and its IR-drop budget assumes all of them.
-
-Board conditions
+What was not run
 ----------------
 
-The timing budgets assume these board conditions, and you must keep within them:
-
-* A load of 5 pF on every output.
-* A transition of 1 ns on every input.
-* The input windows of the hit links and the downlink, and the setup and hold of the DDR receiver, given in the port timing budgets of the implementation plan.
-
-The DDR receiver samples on both edges of the forwarded clock. Route each data bit of ``trg_d`` and ``rdo_d`` with the same length as its forwarded clock.
-
-Clocks at the pins
-------------------
-
-``bc_clk`` (40.079 MHz) and ``core_clk`` (120.24 MHz) must come from the same source, such as one jitter cleaner. Every rising edge of ``bc_clk`` must lie within 0.3 ns of every third rising edge of ``core_clk``, measured at the pins. The output budgets assume a ``core_clk`` duty cycle of 50%, and a duty-cycle error takes hold margin from one edge of the forwarded clocks. Both clocks must run during reset and for as long as the chip is in use.
-
-Each ``lnk_clk`` (80.16 MHz) is forwarded with its link and may have any phase against the core clocks, and that phase may drift. The link FIFOs absorb the drift. In test mode ``bc_clk`` is also the scan clock, at up to 20 MHz.
-
-Reset and alignment
--------------------
-
-Bring the chip up in this order:
-
-#. Start ``bc_clk``, ``core_clk`` and the link clocks, and hold ``rst_n`` low for at least 4 BC (100 ns).
-#. Release ``rst_n``. The downlink is accepted from the fourth rising edge of ``bc_clk`` after the release.
-#. Send a BCR to the chip and to the front ends in the same BC, so that their BCIDs agree.
-#. Write the deskew settings, ``RD_BCID`` if the reset value does not suit, and the map.
-#. Set the ``LNK_RESET`` bits for at least 4 BC and clear them, with every front end sending its alignment pattern during the link reset and for at least 32 BC after it.
-#. Read ``STATUS`` and ``LNK_FILL``. Every link should have its aligned bit (``STATUS`` bits 15:12) set and a fill of 3 to 5 entries. For a link outside that range, change its ``RD_BCID`` field and repeat its link reset.
-#. Clear the sticky ``STATUS`` bits, then enable the towers in ``TOWER_EN``.
-
-Enable the towers last. They reset disabled, and the map holds random contents until it is loaded. A link delivers hits 48 BC after its marker is read. Later link resets can be done one link at a time while the rest of the chip runs.
-
-Test mode
----------
-
-Hold ``test_mode`` and ``scan_en`` low in normal operation. ``scan_out`` is then driven low.
-
-With ``test_mode`` high, ``bc_clk`` clocks every register and ``scan_en`` high selects shift. The four chains run from ``scan_in[c]`` to ``scan_out[c]``. Every domain takes its reset straight from ``rst_n``, and configuration cannot reset a link. The SRAMs are not in the chains and their BIST ports are tied off. The memories are therefore tested only in normal operation (the map through ``MAP_DATA``, the latency buffer and derandomizer through L1 readout).
+The kit's extra DRC rules were left out of sign-off, as for any release of over 10,000 cells; ``runs/release.rst`` says whether a separate run with them finished. No package or board model was available, so simultaneous switching of the outputs was not simulated, and the pad ring's supply currents were estimated from the pad tables only.

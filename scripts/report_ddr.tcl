@@ -37,24 +37,5 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# Judge each output at both forwarded edges
-# A rising core_clk launch meets the rising forwarded edge for setup and the falling one for
-# hold; a falling launch the other way round (see the constraints).
-foreach group {trg_d rdo_d} {
-  foreach {check delay launch edge} {setup max rise rising setup max fall falling
-      hold min fall rising hold min rise falling} {
-    set worst ""
-    foreach port [get_ports ${group}*] {
-      set path [lindex [find_timing_paths -${launch}_from [get_clocks core_clk] -to $port -path_delay $delay] 0]
-      if {$path == ""} {
-        continue
-      }
-      set slack [get_property $path slack]
-      puts [format "ddr: %-9s %-5s at the %-7s edge  slack %7.3f ns" [get_full_name $port] $check $edge $slack]
-      if {$worst == "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    puts [format "ddr: %-9s %-5s at the %-7s edge  worst %7.3f ns" $group $check $edge $worst]
-  }
-}
+set ddr_prefix "ddr:"
+source [file dirname [info script]]/ddr_edges.tcl
