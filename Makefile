@@ -175,7 +175,7 @@ drc-extra:
 	@mkdir -p build
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ptt_chip.toml > build/ptt_chip_extra_rules.toml
 	@grep -q "^extra_rules = true$$" build/ptt_chip_extra_rules.toml || { echo "drc-extra: no extra_rules line to change"; exit 1; }
-	signoff run build/ptt_chip_extra_rules.toml -D build=$(BUILD) --only drc --out build/signoff_extra_rules
+	signoff run build/ptt_chip_extra_rules.toml -D build=$(BUILD) --only drc --out build/signoff_extra_rules -j $(NUM_CORES)
 
 # Checks
 # Global placement held to the constraints, macros and supplies, then the legal placement to the floorplan
