@@ -507,14 +507,14 @@ Power grid
 
 Metal1 rails follow the standard-cell rows. Metal5 straps cross the SRAMs and connect to their Metal4 supply pins. TopMetal1 and TopMetal2 form the core ring and the upper mesh, and the ring is fed from every core supply pad (``vdd`` and ``vss`` on the south, north and east edges). The ``iovdd`` and ``iovss`` pads supply the pad ring only.
 
-The static IR drop must stay within 2.5% of the supply on each rail (30 mV at 1.2 V). Because the chip is flat, this level has the whole budget. The strap width and pitch are set from the static IR analysis of the first placed database. Where a TopMetal2 line wider than 5 um runs beside another for more than 50 um, the two keep at least 5 um of space (the kit's rule TM2.bR). This holds in the ring and straps too. On the signed-off layout of ``runs/route_fourth.rst`` the static drop is 1.18% on VDD and 0.92% on VSS, and ``make tm2-spacing`` finds no TopMetal2 pair closer than 5 um.
+The static IR drop must stay within 2.5% of the supply on each rail (30 mV at 1.2 V). Because the chip is flat, this level has the whole budget. The strap width and pitch are set from the static IR analysis of the first placed database. Where a TopMetal2 line wider than 5 um runs beside another for more than 50 um, the two keep at least 5 um of space (the kit's rule TM2.bR). This holds in the ring and straps too. On the signed-off layout of release 1.0 (``runs/release.rst``) the static drop is 1.18% on VDD and 0.92% on VSS, and ``make tm2-spacing`` finds no TopMetal2 pair closer than 5 um.
 
 Scan
 ----
 
 Scan shift runs at 20 MHz from the ``bc_clk`` pad into all six roots. Four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]`` and together cross all six clock domains. Where a chain passes from one clock tree to another, a lockup latch (``sg13g2_dllrq_1``) is inserted, because the trees have unequal insertion delays. With the 6,499 scan flops of the placed design (run record ``runs/place_repair.rst``), each chain holds about 1,625 flops. The SRAMs are not part of the chains.
 
-In test mode every domain takes its reset straight from ``rst_n``, through the multiplexer after each reset synchronizer, and the configured link resets are blocked. A pattern shifted through the triplicated ``LNK_RESET`` bits or the synchronizer stages therefore never resets a domain during shift. No chain ends on the first stage of a synchronizer. A scan shift simulation through every chain, with patterns that set every reset-control register, is planned for the next stage to check this.
+In test mode every domain takes its reset straight from ``rst_n``, through the multiplexer after each reset synchronizer, and the configured link resets are blocked. A pattern shifted through the triplicated ``LNK_RESET`` bits or the synchronizer stages therefore never resets a domain during shift. No chain ends on the first stage of a synchronizer. ``make scan-shift`` checks this on the final netlist: it shifts zeros, ones, alternating and random patterns through every chain and finds that none of the 1,419 reset nets falls during shift (``runs/release.rst``).
 
 Deskew register access
 ----------------------

@@ -106,3 +106,23 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed
      - 32,234
      - 679,634
+   * - route 5 (``correlation.rst``)
+     - 5a5d1a6
+     - ECO stage at each corner's RC on the routing of route 3, GDS, whole sign-off
+     - +0.096 (func, sign-off, slow)
+     - 0
+     - func +0.090, shift +0.051 (sign-off, fast); DDR falling-edge hold +1.157 (slow)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,257
+     - 679,803
+   * - release 1.0 (``release.rst``)
+     - 04eab2e
+     - ``make signoff`` with the release bars from a clean checkout: every stage, whole sign-off, own checks, views
+     - +0.096 (func, sign-off, slow)
+     - 0
+     - func +0.090, shift +0.051 (sign-off, fast); DDR falling-edge hold +1.157 (slow)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,257
+     - 679,803
