@@ -44,7 +44,7 @@ Open (signoff/pending is empty):
 - The LEF abstract obstructs every layer below TopMetal2 and TopMetal2 outside the bond pad openings. It serves floorplanning and bonding, not routing into the die.
 - The timing models of the `func` mode have no arc from `core_clk` to the forwarded clocks, so the DDR outputs are timed from the netlist, SPEF and SDC views (doc/integration.rst).
 - The flow's own final report (`final:` lines) loads both corners in one session and still reads the forwarded-clock outputs about 2 ns short. `make flow-timing` and `make ddr-margin`, one corner per session, are the flow's figures for them.
-- Synthesis merges the address and control registers of the three latency-buffer macros, and of the two derandomizer macros. It costs setup on the far macro's pins (runs/worst_paths.rst) and no hold. Every margin is positive, so the RTL stays frozen.
+- Synthesis merges the address and control registers of the three latency-buffer macros, and of the two derandomizer macros. This is not free: the far macro's pins lose setup margin against the near one's (`A_MEN` of latency-buffer SRAM 2 at +0.175 ns, SRAM 0 at +0.564 ns, the second worst path of the chip), and hold is unaffected (runs/worst_paths.rst). Separate registers would add 35 flip-flops and leave the chip's worst path (+0.096 ns, the L1 tag fan-out) as it is. Every margin is positive, so the RTL stays frozen and the merge stays.
 
 The locked limits bound the size at 62,000 cells, twice the planned 31,000 placed cells, because synthesis settings alone move the count by half (the limits' own reason).
 
