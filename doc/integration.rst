@@ -161,7 +161,7 @@ The margin beyond that budget was measured on the final database at each corner 
      - 2.839
      - 1.603
 
-The margins include the 0.3 ns relation of the two clock pins and the 5% on-chip variation. The plan keeps 0.96 ns of them for a receiver pad whose falling edge is slower than its rising edge, at the falling edge for hold and at the rising edge for setup, and every figure above exceeds it.
+The margins are left after the clock uncertainty of the constraints (0.75 ns for setup, 0.05 ns for hold) and the 5% on-chip variation. The plan keeps 0.96 ns of them for a receiver pad whose falling edge is slower than its rising edge, at the falling edge for hold and at the rising edge for setup, and every figure above exceeds it.
 
 The output pads are ``sg13g2_IOPadOut16mA``. The 5 pF load is above their Liberty capacitance limit at the slow and typical corners (2.10 and 4.21 pF; 6.50 pF at the fast corner), but inside their delay tables, which run to 15 pF. At 5 pF the ``trg`` and ``rdo`` pads give these delays and slews, 10% to 90%, without derates (``make output-pads``, ``runs/output_pads.rst``):
 
@@ -227,7 +227,7 @@ With ``test_mode`` high, ``bc_clk`` clocks every register and ``scan_en`` high s
      - 10
      - 1,623
 
-The chain lengths and the shift of all four chains were checked on the final netlist by ``make scan-shift``. The falling-edge flops capture half a cycle after the rising edge, so a pattern must be generated for the netlist, not for a flat count of flops. The SRAMs are not in the chains and their BIST ports are tied off, so the memories are tested only in normal operation: the map through ``MAP_DATA``, the latency buffer and derandomizer through L1 readout.
+The chain lengths and the shift of all four chains were checked on the final netlist by ``make scan-shift``. A bit reaches ``scan_out`` after the number of shift cycles in the last column, as ``make scan-shift`` measured it, which is one less than the chain's flop count because of the falling-edge flops on it. Generate the patterns from the final netlist, whose chain order ``make scan-shift`` also writes. The SRAMs are not in the chains and their BIST ports are tied off, so the memories are tested only in normal operation: the map through ``MAP_DATA``, the latency buffer and derandomizer through L1 readout.
 
 Shift at up to 20 MHz (50 ns). Apply ``scan_in`` 5 to 15 ns after the rising edge of ``bc_clk`` and strobe ``scan_out`` 15 ns before the next rising edge. If you sample the functional outputs during test, strobe them 5 ns before the next rising edge, because the DDR falling-edge registers launch at the falling clock edge. Both modes are signed off with these tester times (``constraints/ptt_chip_shift.sdc``).
 
