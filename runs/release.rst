@@ -166,7 +166,7 @@ The other figures of the read-back are those of ``runs/views.rst``.
 Extra DRC rules
 ---------------
 
-``make drc-extra BUILD=build/flow_d NUM_CORES=2`` ran sign-off's DRC with the kit's extra rules on the sealed GDS of ``runs/correlation.rst``, which equals the release GDS apart from its time stamps. Its configuration is ``signoff/ptt_chip.toml`` with ``extra_rules = true`` and its own output folder. It is not part of the verdict. It started at 04:11 and did not finish. Its density, well, front-end and back-end parts had ended by 04:40. Its extra-rules part (the kit's ``sg13g2_maximal.drc``, flat, one thread) was still running at 08:00, after 3 h 49 min and 224 CPU minutes, and the run was then stopped with the session. No result of the extra rules is therefore available.
+``make drc-extra BUILD=build/flow_d NUM_CORES=2`` ran sign-off's DRC with the kit's extra rules on the sealed GDS of ``runs/correlation.rst``, which equals the release GDS apart from its time stamps. Its configuration is ``signoff/ptt_chip.toml`` with ``extra_rules = true`` and its own output folder. It is not part of the verdict. It started at 04:11 and did not finish. Its density, well, front-end and back-end parts had ended by 04:40. Its extra-rules part (the kit's ``sg13g2_maximal.drc``, flat, one thread) was still running at 08:00, after 3 h 49 min and 224 CPU minutes, and the run was then stopped. No result of the extra rules is therefore available.
 
 Not run
 -------

@@ -40,7 +40,7 @@ Closed: the specification and reference model, the full RTL of every unit and it
 Open (signoff/pending is empty):
 
 - One control-draw mutant survives. It asserts the read enable of latency-buffer SRAM 2 during every write. The kit's SRAM allows a read and a write together (write-through), the stored word is unchanged, and the word it puts on the read port falls in core cycles in which the L1 logic copies nothing. The change is therefore invisible at every port, and no rule of the specification or of the macro forbids it. The bench has no check for it.
-- The kit's extra DRC rules are not part of the verdict, as for any release of over 10,000 cells. A run of sign-off's DRC with them (`make drc-extra`) on a layout equal to the release GDS did not finish: its extra-rules part was still running after 3 h 49 min, when the session ended it (runs/release.rst). Its density, well, front-end and back-end parts had ended.
+- The kit's extra DRC rules are not part of the verdict, as for any release of over 10,000 cells. A run of sign-off's DRC with them (`make drc-extra`) on a layout equal to the release GDS did not finish: its extra-rules part was still running after 3 h 49 min, when the run was stopped (runs/release.rst). Its density, well, front-end and back-end parts had ended.
 - The LEF abstract obstructs every layer below TopMetal2 and TopMetal2 outside the bond pad openings. It serves floorplanning and bonding, not routing into the die.
 - The timing models of the `func` mode have no arc from `core_clk` to the forwarded clocks, so the DDR outputs are timed from the netlist, SPEF and SDC views (doc/integration.rst).
 - The flow's own final report (`final:` lines) loads both corners in one session and still reads the forwarded-clock outputs about 2 ns short. `make flow-timing` and `make ddr-margin`, one corner per session, are the flow's figures for them.
