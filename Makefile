@@ -139,12 +139,13 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
 
 # Setup and hold of the final database in each mode and corner, one corner per session, each
 # at its own RC
-FLOW_TIMING = $(ECO_REPORTS)/flow_timing
+TIMED_RESULTS ?= $(ECO_RESULTS)
+FLOW_TIMING ?= $(ECO_REPORTS)/flow_timing
 flow-timing:
-	@test -f $(ECO_RESULTS)/6_final.spef || { echo "flow-timing: $(ECO_RESULTS)/6_final.spef is missing"; exit 1; }
+	@test -f $(TIMED_RESULTS)/6_final.spef || { echo "flow-timing: $(TIMED_RESULTS)/6_final.spef is missing"; exit 1; }
 	@mkdir -p $(FLOW_TIMING); rm -f $(FLOW_TIMING)/*.txt; \
 	for mode in func shift; do for corner in slow typ fast; do \
-	  ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef MODE=$$mode CORNER=$$corner OUT=$(FLOW_TIMING) \
+	  ODB=$(TIMED_RESULTS)/6_final.odb SPEF=$(TIMED_RESULTS)/6_final.spef MODE=$$mode CORNER=$$corner OUT=$(FLOW_TIMING) \
 	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads 2 scripts/flow_timing.tcl \
 	    > $(FLOW_TIMING)/$${mode}_$$corner.log 2>&1 & \
 	done; done; wait; \
@@ -162,11 +163,18 @@ $(ECO_RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(ECO_RESULTS)/6_final.odb
 # Whole sign-off from a clean checkout: every stage to the sealed GDS, then the signoff command
 # with every group and both modes, then the project's own checks. It fails when signoff fails
 # or any own check is over its target. SIGNOFF_FLAGS=--release applies the release bars.
+# Release 1.1 follows: the ECO on the release 1.0 database is built while release 1.0 is signed
+# off, then signed off with its own configuration and checks.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	@status=0; \
-	signoff run signoff/ptt_chip.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; mkdir -p build; \
+	{ signoff run signoff/ptt_chip.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) > build/signoff_ptt_chip.log 2>&1; \
+	  echo $$? > build/signoff_ptt_chip.status; } & \
+	$(MAKE) --no-print-directory parity-gds || status=1; \
+	wait; cat build/signoff_ptt_chip.log; test "`cat build/signoff_ptt_chip.status`" = 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/ptt_chip_parity.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory parity-own-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: passed"; else echo "make signoff: FAILED"; fi; exit $$status
 
 # Sign-off's DRC with the kit's extra rules on the sealed GDS, outside the verdict; the
@@ -209,6 +217,9 @@ early: $(RESULTS)/3_place.odb
 # Continuous integration: function checks first, then the flow through placement
 ci:
 	signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory parity-src
+	signoff run signoff/ptt_chip_parity.toml --only lock,design,bench
+	$(MAKE) --no-print-directory parity-proof parity-proof-bad
 	$(MAKE) --no-print-directory ci-flow check-floorplan-bad early
 
 clean-flow:
@@ -351,4 +362,5 @@ picture-routed: $(ECO_RESULTS)/6_final.odb
 	@echo "flow: routed layout picture"
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/ptt_chip_routed.png 1000
 include views.mk
+include eco.mk
 include paths.mk

@@ -6,7 +6,7 @@ Savonlinna-PTT takes the pad hits of two sTGC quadruplets over four hit links, a
 RTL freeze
 ----------
 
-The RTL is frozen at commit e37173f, the last commit that changed ``rtl/``. The routed runs after it (``runs/route_first.rst``, ``runs/route_second.rst``) called for changes to the flow, the constraints and the sign-off configuration only. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+The RTL is frozen at commit e37173f, the last commit that changed ``rtl/``. The routed runs after it (``runs/route_first.rst``, ``runs/route_second.rst``) called for changes to the flow, the constraints and the sign-off configuration only. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``. Release 1.1 adds the parity check without touching ``rtl/``: ``eco/lbuf_parity.patch`` changes a copy of the RTL, the testbench and the reference model, and the change is made as an ECO on the routed database of release 1.0 (``runs/eco_parity.rst``).
 
 Clocks and cycle numbering
 --------------------------
@@ -218,6 +218,10 @@ All registers are 16 bits. Configuration registers are triplicated and corrected
      - ``L1ID``
      - 0x0000
      - L1ID of the last accept, read only
+   * - 0x0A
+     - ``LBUF_PARITY``
+     - 0x0000
+     - Release 1.1: copied latency-buffer entries with at least one parity error, saturating, read only, any write clears it. Release 1.0 reads 0
    * - 0x10 to 0x1A
      - ``TOWER_EN``
      - 0x0000
@@ -256,6 +260,13 @@ Each BC writes one 96-bit entry made of three 32-bit words. Bit 31 of each word 
 
 The entry of BC *m* holds the hits read from the links in BC *m* (before deskew, after the link mask), the candidate, tower and BCID of deskewed BC *m*. It is written during BC *m* + 6 and holds 512 BC. An L1 accept copies its window to the derandomizer in the L1 order of arrival. An event is sent stale when its copy starts more than 500 BC after the BC of its first entry, or when any of its entries lies before the first BC after ``rst_n``. A stale event is one derandomizer word with the stale flag set and the entry zeroed, and it counts in ``L1_OVERFLOW``. A window never mixes old and new data.
 
+Parity check (release 1.1)
+--------------------------
+
+Release 1.1 checks the parity of every latency-buffer word that the L1 copy reads. A word whose 32 bits hold an odd number of ones sets its flag in bits 106:104 of the derandomizer word that carries the entry (bit 104 for word 0). ``LBUF_PARITY`` counts the copied entries with at least one flag. An entry with errors in several words counts once, and a stale event, which reads nothing, has no flags and counts nothing. A write to ``LBUF_PARITY`` clears it, and an entry counted in the cycle of the write still counts, as for ``L1_OVERFLOW``. The count stops at 0xFFFF.
+
+The flags and the count are defined for ``L1_LATENCY`` in its specified range of 10 to 480. With a smaller latency the copy can read an entry that has not been written since power-up, and its flags then mean nothing. Release 1.0 has no parity check, and bits 106:104 and register 0x0A read 0 there. Even parity finds every odd number of upset bits in a word and no even number.
+
 L1 queue and derandomizer
 -------------------------
 
@@ -274,7 +285,9 @@ L1 accepts wait in a queue of 8. An accept that finds the queue full is lost and
      - Window length minus one (0 for a stale event)
    * - 107
      - Stale
-   * - 106:96
+   * - 106:104
+     - Release 1.1: parity error of latency-buffer word 2, 1 and 0 of the entry (zero when stale). Release 1.0: zero
+   * - 103:96
      - Zero
    * - 95:0
      - Latency-buffer entry (zero when stale)
