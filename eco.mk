@@ -16,7 +16,6 @@ PARITY_STAMPS = $(BUILD)/stamps/parity
 PARITY_FILES = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PARITY_SRC)/design.json"))["files"]))')
 PARITY_PATHS = $$($(PYTHON) -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(PARITY_SRC)/design.json"))["files"]))')
 
-.PHONY: parity-src parity-synth
 
 # Patched copy of the sources, with its design description naming the copy's files
 parity-src: $(PARITY_SRC)/design.json
@@ -108,7 +107,8 @@ PARITY_CHECK_VARS = FINAL_DB=$(PARITY_RESULTS)/6_final.odb FINAL_GDS=$(PARITY_RE
   FLOW_TIMING=$(PARITY_REPORTS)/flow_timing
 PARITY_OWN_CHECKS = scan-shift clock-report hold-share utilization tm2-spacing
 
-.PHONY: parity-own-checks parity-own-checks-bad parity-xcheck parity-timing parity-timing-bad parity-views parity-views-check
+.PHONY: parity-src parity-synth parity-eco parity-trial parity-gds parity-proof parity-proof-bad parity-picture \
+  parity-own-checks parity-own-checks-bad parity-xcheck parity-timing parity-timing-bad parity-views parity-views-check
 
 parity-own-checks:
 	@status=0; \
@@ -161,6 +161,17 @@ parity-timing-bad:
 PARITY_VIEW_VARS = VIEWS=$(BUILD)/views_parity VIEWS_DB=$(PARITY_RESULTS)/6_final.odb \
   VIEWS_GDS=$(PARITY_RESULTS)/6_final_sealed.gds SIGNOFF_OUT=$(PARITY_SIGNOFF_OUT)
 parity-views:
-	$(MAKE) --no-print-directory views $(PARITY_VIEW_VARS)
+	$(MAKE) --no-print-directory views $(PARITY_VIEW_VARS) PARITY_VIEWS_NESTED=1
 parity-views-check:
-	$(MAKE) --no-print-directory views-check $(PARITY_VIEW_VARS)
+	$(MAKE) --no-print-directory views-check $(PARITY_VIEW_VARS) PARITY_VIEWS_NESTED=1
+
+# Picture of the region that the ECO changed, its new cells in red
+parity-picture:
+	@test -f $(PARITY_REPORTS)/eco_parity_cells.txt || { echo "parity-picture: $(PARITY_REPORTS)/eco_parity_cells.txt is missing"; exit 1; }
+	$(PYTHON_EXE) scripts/eco_picture.py $(PARITY_RESULTS)/6_final.def $(PARITY_REPORTS)/eco_parity_cells.txt runs/eco_parity_region.png 1400
+
+# make views and make views-check also build and read back release 1.1's views
+ifndef PARITY_VIEWS_NESTED
+views: parity-views
+views-check: parity-views-check
+endif

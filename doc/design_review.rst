@@ -84,3 +84,38 @@ The last column names what covers each finding. Bench runs are selected with ``+
      - minor
      - An event more than 500 BC old, or reaching before the reset, is sent as one flagged word that keeps its L1ID and is counted in ``L1_OVERFLOW``.
      - ``test=l1_full``
+
+Release 1.1: latency-buffer parity check
+----------------------------------------
+
+The parity check of release 1.1 (implementation plan, section Parity check as an ECO) was read against the specification, the released RTL and the worst-path record before it was built. Window timing, write-through, stale events, the wrap of the buffer, the bit mapping to derandomizer SRAM 1 and the readback of 0x0A held. The four findings below were fixed before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An injection run would have been a thirteenth bench run, and it would have changed stored words through a reference into the SRAM model, which the bench's rules forbid and the flattened names of the netlists break. Saturation needs 65,535 counted entries, some 130 times the workload run.
+     - serious
+     - A project model of the 512x32 macro (``tb/ptt_sram_512x32.v`` in the patched bench), listed only in the release 1.1 sign-off configuration, inverts chosen stored bits when a run names them with ``+lbuf_flip``. The cases are folded into the ``config``, ``l1_full`` and ``workload`` runs. Saturation and the clear are proved on ``ptt_lbuf_parity`` alone.
+     - @E1@
+   * - E2
+     - A count fed by the flags in the cycle they are formed would have carried the XOR trees and the 1.5 mm run as well as its own increment, 6.1 to 7.1 ns of the 7.8 ns at the slow corner.
+     - minor
+     - The count takes the registered flags in the ``derand_write`` cycle.
+     - @E2@
+   * - E3
+     - Bits 106:104 loaded under ``tag_valid[2]`` would have added loads to the enable tree of the chip's worst path (+0.096 ns), whose nets are at the fanout limit.
+     - minor
+     - Bits 106:104 load every cycle with ``copy_stale ? 0 : flags``, and the derandomizer samples them only in the ``derand_write`` cycle. The patched RTL is written the same way.
+     - @E3@
+   * - E4
+     - With ``L1_LATENCY`` = 4 in the first 512 BC after power-up, the last entry of a four-entry window is read before it is written, and about half of its words are flagged.
+     - minor
+     - The specification defines the flags and the count for the specified range of 10 to 480 (specification, section Parity check).
+     - The specification's statement; every bench run keeps ``L1_LATENCY`` within its range

@@ -535,3 +535,19 @@ The value was chosen by this rule:
 Unit syntheses of ``ptt_deskew`` gave 6,457 cells at 24 taps and 8,267 cells at 36 taps, about 75 cells a tap for the 48 lanes with their triplicated settings (run record ``runs/deskew_taps.rst``). The accepted range therefore moves the cell count by about 3,500 cells. Every accepted value falls short of 31,000 placed cells, so 36, the largest accepted value, was chosen.
 
 The placed cell count in the die size table (section Pad ring and floorplan) is therefore the measured figure. The planned size of the design is corrected to about 29,500 placed cells, not 31,000.
+
+Parity check as an ECO (release 1.1)
+-------------------------------------
+
+Release 1.1 adds the latency-buffer parity check to the routed database of release 1.0, so that release 1.0 stays buildable as it was. ``eco/lbuf_parity.patch`` changes a copy of the RTL, the testbench and the reference model in ``build/parity_src``. The patched RTL adds ``ptt_lbuf_parity``, with one XOR tree per word on the registered read data and the saturating count, three registers for ``derand_write_word[106:104]`` that load every cycle, and ``LBUF_PARITY`` on the read multiplexer of ``ptt_l1``. ``make parity-gds`` builds the ECO in the flow variant ``parity`` in these steps:
+
+#. The patched copy is synthesized afresh with the flow's settings. This netlist is the one that equivalence is proved against.
+#. ``scripts/eco_patch.py`` finds the 22 new registers in it and traces their inputs back to register outputs of release 1.0, which gives 198 cells.
+#. ``flow/eco_parity.tcl`` reads the release 1.0 database and its extraction, creates the registers as scan flops and the cone cells under new names, and adds one ``sg13g2_a21o_1`` ahead of each ``reg_read_data`` register of ``ptt_l1``, since release 1.0 reads 0 at 0x0A.
+#. Each cell is placed at the mean of the cells it connects to. A word's XOR tree stays within 90 um of that word's read data registers, and the rest of the logic within 150 um of the L1 queue.
+#. A register of release 1.0 with less than 1 ns of setup slack, or more than 30 um from the new cell, feeds the new cells through a buffer of its own. The new registers take their clock from new leaf buffers hung on the inputs of nearby leaf buffers, and their reset and scan enable from last-level nets. Where every such net nearby has 8 loads, one load moves behind a new buffer beside it.
+#. The new registers go into scan hops between two registers of one ``core_clk`` tree and edge, so no lockup latch is added. The three tie cells on ``A_DIN[42:40]`` of derandomizer SRAM 1 give way to the new falling-edge registers.
+#. The new cells are legalized with every cell of release 1.0 locked, only the new nets are repaired, and new nets longer than 150 um get double spacing. The changed nets are routed again incrementally, antennas are repaired, and the fill is put back around the new cells.
+#. The final report, GDS, seal ring and fill follow as for release 1.0.
+
+The cells went where their logic is. The XOR trees lie beside the read data registers of the three latency-buffer macros (x about 2,600, 3,070 and 3,530 um), bits 106:104 and their gating lie 150 um east of the SRAM 1 registers, and the count lies by the L1 queue (x about 1,830 um). The flags are the only long new nets, at about 0.7, 1.2 and 1.7 mm. Bits 106:104 are kept out of the ``tag_valid[2]`` enable tree, whose path is the chip's worst. The run record ``runs/eco_parity.rst`` gives the runs and figures.

@@ -592,9 +592,10 @@ foreach entry $registers {
 }
 
 # Stitch the new registers into the chains
-# The rising-edge registers go in ahead of derand_write_word[107] and the falling-edge ones
-# ahead of the derandomizer wrapper's register of bit 43. Both take the place of a hop
-# between two registers of the same core_clk tree and edge, so no lockup latch is needed.
+# The rising-edge registers go into a hop between two core_clk rising-edge registers beside
+# bits 106:104, and the falling-edge ones ahead of the derandomizer wrapper's register of
+# bit 43. Each takes the place of a hop between two registers of the same core_clk tree and
+# edge, so no lockup latch is needed.
 proc stitch {anchor members} {
   set scan_pin [$anchor findITerm SCD]
   set previous [$scan_pin getNet]
@@ -624,7 +625,36 @@ foreach entry $registers {
 }
 set rising [concat [by_x [dict get $members count]] [by_x [dict get $members flags]]]
 set falling [by_x [dict get $members derand]]
-stitch [find_inst {u_core.u_l1.derand_write_word\[107\]$_DFFE_PN0P_}] $rising
+# Find a hop between two core_clk rising-edge registers beside bits 106:104
+# derand_write_word[107] would do, but its hop runs through the tag_valid[2] enable tree.
+proc core_rising {inst} {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match *sync* [$inst getName]]} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  return [expr {$clock != "NULL" && [string match {clknet_leaf_*_u_core.core_clk_root} [$clock getName]]}]
+}
+set anchor NULL
+set anchor_distance 1e12
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]] || ![core_rising $inst]} {
+    continue
+  }
+  set scan_net [[$inst findITerm SCD] getNet]
+  if {$scan_net == "NULL" || [net_driver $scan_net] == "NULL" || ![core_rising [[net_driver $scan_net] getInst]]} {
+    continue
+  }
+  set anchor_point [centre $inst]
+  set spot_distance [distance $anchor_point [dict get $anchors flags]]
+  if {$spot_distance < $anchor_distance} {
+    set anchor_distance $spot_distance
+    set anchor $inst
+  }
+}
+if {$anchor == "NULL"} {
+  utl::error FLW 980 "No hop between core_clk rising-edge registers for the new registers."
+}
+stitch $anchor $rising
 stitch [find_inst {u_core.u_derand.g_memory\[1\].u_sram.macro_write_data\[43\]$_DFF_NN0_}] $falling
 
 # Drive A_DIN[42:40] of derandomizer SRAM 1 from the new registers in place of their ties
@@ -685,6 +715,29 @@ estimate_parasitics -placement
 report_new_paths placed
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 legalize
+
+# Route the long new nets at double spacing
+# The three flags run up to 1.8 mm beside the tag_valid[2] enable tree, whose coupling
+# capacitance at single spacing took 15 ps from the chip's worst path.
+create_ndr -name eco_parity_spaced -spacing {*2} -width {*1}
+set spaced 0
+foreach net [$block getNets] {
+  if {[dict exists $existing_nets [$net getName]] || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 150} {
+    assign_ndr -ndr eco_parity_spaced -net [$net getName]
+    incr spaced
+  }
+}
+puts "eco_parity: $spaced new nets over 150 um routed at double spacing"
 estimate_parasitics -placement
 report_new_paths repaired
 unset_dont_touch [get_cells $held_insts]

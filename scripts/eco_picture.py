@@ -25,6 +25,8 @@ options.lefdef_config.lef_files = [
                  "RM_IHPSG13_1P_256x64_c2_bm_bist")
 ]
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "200/0"
 print("eco_picture: reading " + def_path)
 layout = db.Layout()
 layout.read(def_path, options)
@@ -47,7 +49,7 @@ if count == 0:
     sys.exit("eco_picture: no new cells in " + cells_path)
 print("eco_picture: %d new cells marked" % count)
 
-# Render the region around them with the kit's colours and the marks in red
+# Render the region around them
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -55,7 +57,13 @@ view.set_config("text-visible", "false")
 index = view.create_layout(False)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = layout.top_cell()
-view.load_layer_props(platform + "/sg13g2.lyp")
+# Show the cell outlines in grey and the new cells in red
+outline = lay.LayerPropertiesNode()
+outline.source = "200/0@1"
+outline.frame_color = 0x909090
+outline.fill_color = 0xe8e8e8
+outline.dither_pattern = 0
+view.insert_layer(view.end_layers(), outline)
 mark = lay.LayerPropertiesNode()
 mark.source = "255/0@1"
 mark.fill_color = 0xff0000

@@ -142,6 +142,19 @@ reason = "the DDR outputs launch their second half and the forwarded clock's fal
 figure = "cells_moved"
 max = 0
 
+# Twice the cells that synthesis gives the new logic: 198 cone cells and 22 registers, one scan
+# flop for each register and no lockup latch, and 19 cells of the read multiplexer (runs/eco_parity.rst)
+[[goal]]
+figure = "cells_added"
+max = 478
+
+# The trial marks 462 nets for routing, 136 of them release 1.0's; the detailed router also moves
+# the wires of neighbouring nets to clear the new ones, and sign-off counted 729 rerouted nets on
+# the final run of runs/eco_parity.rst. The bound leaves a third above that.
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # Setup and hold of every mode and corner at most 20 ps below release 1.0's (runs/release.rst)
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
