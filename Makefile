@@ -286,10 +286,10 @@ tm2-spacing:
 
 # DDR output margin at each forwarded edge and corner on the final database
 ddr-margin:
-	@test -f $(ECO_RESULTS)/6_final.spef || { echo "ddr-margin: $(ECO_RESULTS)/6_final.spef is missing"; exit 1; }
+	@test -f $(TIMED_RESULTS)/6_final.spef || { echo "ddr-margin: $(TIMED_RESULTS)/6_final.spef is missing"; exit 1; }
 	@mkdir -p $(CHECKS)/ddr_margin; status=0; \
 	for corner in slow typ fast; do \
-	  ODB=$(FINAL_DB) SPEF=$(ECO_RESULTS)/6_final.spef CORNER=$$corner OUT=$(CHECKS)/ddr_margin FLOW_HOME=$(FLOW_HOME) \
+	  ODB=$(FINAL_DB) SPEF=$(TIMED_RESULTS)/6_final.spef CORNER=$$corner OUT=$(CHECKS)/ddr_margin FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_init -exit -threads 2 scripts/ddr_margin.tcl > $(CHECKS)/ddr_margin/$$corner.log 2>&1 & \
 	done; wait; \
 	for corner in slow typ fast; do \

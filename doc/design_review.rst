@@ -103,17 +103,17 @@ The parity check of release 1.1 (implementation plan, section Parity check as an
      - An injection run would have been a thirteenth bench run, and it would have changed stored words through a reference into the SRAM model, which the bench's rules forbid and the flattened names of the netlists break. Saturation needs 65,535 counted entries, some 130 times the workload run.
      - serious
      - A project model of the 512x32 macro (``tb/ptt_sram_512x32.v`` in the patched bench), listed only in the release 1.1 sign-off configuration, inverts chosen stored bits when a run names them with ``+lbuf_flip``. The cases are folded into the ``config``, ``l1_full`` and ``workload`` runs. Saturation and the clear are proved on ``ptt_lbuf_parity`` alone.
-     - @E1@
+     - ``test=config``, ``test=l1_full`` and ``test=workload`` of the release 1.1 bench with the injecting model, on the RTL and on both netlists (sign-off ``bench`` and ``gatesim`` of ``signoff/ptt_chip_parity.toml``); ``make parity-proof`` for saturation and the clear, and ``make parity-proof-bad`` showing the proof failing on a count that wraps and on a clear that drops its cycle's error
    * - E2
      - A count fed by the flags in the cycle they are formed would have carried the XOR trees and the 1.5 mm run as well as its own increment, 6.1 to 7.1 ns of the 7.8 ns at the slow corner.
      - minor
      - The count takes the registered flags in the ``derand_write`` cycle.
-     - @E2@
+     - ``make parity-timing`` on the signed-off chip of release 1.1: worst setup into the count +0.397 ns and into ``derand_write_word[106:104]`` +1.976 ns at the slow corner (``runs/eco_parity.rst``)
    * - E3
      - Bits 106:104 loaded under ``tag_valid[2]`` would have added loads to the enable tree of the chip's worst path (+0.096 ns), whose nets are at the fanout limit.
      - minor
      - Bits 106:104 load every cycle with ``copy_stale ? 0 : flags``, and the derandomizer samples them only in the ``derand_write`` cycle. The patched RTL is written the same way.
-     - @E3@
+     - Equivalence of release 1.1 with the fresh synthesis of the patched RTL (sign-off ``equiv``). No new cell loads the enable tree. Its path into ``derand_write_word[61]`` stays the worst, at +0.085 ns against +0.096 ns, having lost 11 ps to the coupling of rerouted wires beside it (``runs/eco_parity.rst``)
    * - E4
      - With ``L1_LATENCY`` = 4 in the first 512 BC after power-up, the last entry of a four-entry window is read before it is written, and about half of its words are flagged.
      - minor

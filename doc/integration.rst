@@ -3,6 +3,35 @@ Savonlinna-PTT integration notes
 
 Savonlinna-PTT is delivered as a complete die, ``ptt_chip``, 4092.00 x 1277.64 um, with its own pad ring and seal ring. These notes give what you need to place it on a board and bring it up. The behaviour at the ports and registers is defined in the specification (Savonlinna-PTT interface), and the pad ring, clocking and budgets are derived in the Savonlinna-PTT implementation plan. Figures that were measured name the run that gave them. They come from the signed-off chip of release 1.0 (``runs/release.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the latency-buffer parity check (specification, section Parity check), made as an ECO on the routed chip of release 1.0. It changes nothing at the pads: the pinout, pad cells, die outline and constraints are those of release 1.0, and ``make views-check`` compares the pinout of both releases with ``doc/pinout.csv``. What changes is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Register 0x0A ``LBUF_PARITY``
+     - Reads 0, ignores writes
+     - Copied entries with a parity error, saturating, read only, a write clears it
+   * - Derandomizer word bits 106:104 in each event
+     - 0
+     - Parity error of latency-buffer word 2, 1 and 0 (0 in a stale event)
+   * - Scan chain 3
+     - 1,624 flops, 66 on the falling edge, 1,623 shift cycles
+     - 1,646 flops, 69 on the falling edge, 1,645 shift cycles
+   * - Power, ``test=workload``, typical corner
+     - 73.5 mW
+     - 73.8 mW
+   * - Static IR drop, VDD and VSS
+     - 1.18% and 0.92%
+     - 1.18% and 0.93%
+
+The event format, its length and the readout timing are unchanged. Bits 106:104 and ``LBUF_PARITY`` are defined while ``L1_LATENCY`` is in its range of 10 to 480. The other chains keep their lengths. The hand-off views of release 1.1 are written beside those of release 1.0, into ``build/flow/views_parity``, and read back in the same way (``runs/release_1_1.rst``). The rest of these notes holds for both releases, and its figures come from release 1.0.
+
 Pinout and supplies
 -------------------
 

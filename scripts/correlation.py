@@ -41,7 +41,9 @@ def signoff_figures(report, database):
     data = json.loads(report.read_text())
     if database:
         digest = hashlib.sha256(database.read_bytes()).hexdigest()
-        read = [value for name, value in data.get("inputs", {}).items() if name.endswith("6_final.odb")]
+        # Take the database at the given path: an ECO's report also lists the one it started from
+        read = [value for name, value in data.get("inputs", {}).items()
+                if name.endswith("6_final.odb") and pathlib.Path(name).resolve() == database.resolve()]
         if read != [digest]:
             fail(f"{report} was made from another database than {database}")
     values = data.get("checks", {}).get("slack", {}).get("figures", {})
