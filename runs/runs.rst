@@ -126,3 +126,23 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 32,257
      - 679,803
+   * - parity ECO, runs 1 to 4 (``eco_parity.rst``)
+     - df2bb72 and later scripts
+     - ECO on the release 1.0 database, routed; runs 2 to 4 signed off in part
+     - +0.022, +0.060, +0.068 (func, sign-off, slow, runs 2 to 4)
+     - 0
+     - +0.050 to +0.051 (sign-off, fast)
+     - n/a (incremental)
+     - 0 router violations; run 1 filled over its fill
+     - n/a
+     - n/a
+   * - parity ECO, run 5 (``eco_parity.rst``)
+     - 9c91242
+     - ECO on the release 1.0 database, GDS, whole sign-off of release 1.1 (record written)
+     - +0.085 (func, sign-off, slow)
+     - 0
+     - func +0.092, shift +0.051 (sign-off, fast)
+     - n/a (incremental)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,605
+     - 684,589
