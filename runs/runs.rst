@@ -146,3 +146,13 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 32,605
      - 684,589
+   * - release 1.1 (``release_1_1.rst``)
+     - 95eb2c2
+     - ``make signoff`` with the release bars from a clean checkout: release 1.0, the ECO, both sign-offs, both sets of own checks
+     - +0.085 (func, sign-off, slow)
+     - 0
+     - func +0.092, shift +0.051 (sign-off, fast); DDR falling-edge hold +1.157 (slow)
+     - n/a (incremental)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 32,605
+     - 684,589
