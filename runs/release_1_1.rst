@@ -33,7 +33,7 @@ Verdicts
      - 30, record 18 of 18, goals 19 of 19, frozen 6 of 6, equiv 6 of 6
      - lock, rebuilt, levels, faults
 
-The clone lay outside ``/work``, so the lock check found no ``../shared/lock`` to compare and was not applicable in both runs. The lock check passed in the staged build's sign-off of release 1.1 (``runs/eco_parity.rst``). ``make own-checks`` and ``make parity-own-checks`` both passed: scan shift through all four chains, the four-state reset check, insertion, skew and clock-path slew, hold-buffer share, utilization, TopMetal2 spacing, flow timing against sign-off within 0.000 ns, the proof of the count and ``make parity-timing``.
+The clone lay outside the folder that holds the locked limits, so the lock check had nothing to compare and was not applicable in both runs. The lock check passed in the staged build's sign-off of release 1.1 (``runs/eco_parity.rst``). ``make own-checks`` and ``make parity-own-checks`` both passed: scan shift through all four chains, the four-state reset check, insertion, skew and clock-path slew, hold-buffer share, utilization, TopMetal2 spacing, flow timing against sign-off within 0.000 ns, the proof of the count and ``make parity-timing``.
 
 Every figure of the release 1.1 sign-off equals the staged build's (``runs/eco_parity.rst``), apart from the RTL simulation time (11.7 s against 11.0 s). ``make parity-timing`` gave the same counts of endpoints that lost over 20 ps.
 
