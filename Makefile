@@ -39,7 +39,7 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 	  scan_replace.tcl macro_row.tcl tapcell.tcl preplace.tcl pdn.tcl)
 
 $(STAMPS)/gplace: $(STAMPS)/floorplan FORCE
-	@$(STAMP) $@ --after $< --sections Placement --files flow/scan_stitch.tcl flow/preplace_release.tcl flow/gate_place.tcl
+	@$(STAMP) $@ --after $< --sections Placement --files flow/scan_stitch.tcl flow/preplace_release.tcl flow/gate_place.tcl flow/spare_cells.tcl
 
 $(STAMPS)/place: $(STAMPS)/gplace FORCE
 	@$(STAMP) $@ --after $< --sections Placement --files flow/place_repair.tcl flow/place_touchup.tcl flow/route_rc.tcl
@@ -212,7 +212,8 @@ early: $(RESULTS)/3_place.odb
 ci:
 	signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory proofs proofs-bad
-	$(MAKE) --no-print-directory ci-flow check-floorplan-bad early tmr-check tmr-check-bad
+	$(MAKE) --no-print-directory ci-flow check-floorplan-bad early tmr-check tmr-check-bad macro-regs macro-regs-bad \
+	  spare-check spare-check-bad
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
@@ -228,7 +229,7 @@ ROUTED_DB ?= $(FINAL_DB)
 SCAN_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
 CLOCK_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(RESULTS)/4_cts.odb)
 SIGNOFF_OUT ?= build/signoff/ptt_chip
-OWN_CHECKS = scan-shift xcheck clock-report hold-share utilization tm2-spacing correlation tmr-check
+OWN_CHECKS = scan-shift xcheck clock-report hold-share utilization tm2-spacing correlation tmr-check macro-regs spare-check
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -258,14 +259,14 @@ clock-report:
 	  log=$(CHECKS)/clock_report/$${corner}_$$mode.log; \
 	  CLOCK_DB=$(CLOCK_DB) CORNER=$$corner MODE=$$mode $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	    scripts/clock_report.tcl > $$log 2>&1 || status=1; \
-	  grep "^PASS\|^FAIL\|^INFO\|^clock_report" $$log; \
+	  grep "^PASS\|^FAIL\|^INFO\|^TARGET\|^clock_report" $$log; \
 	done; done; \
 	if [ $$status = 0 ]; then echo "clock-report: PASS"; else echo "clock-report: FAIL"; fi; exit $$status
 
 # Hold buffers and delay cells on the routed database
 hold-share:
 	@mkdir -p $(CHECKS); ROUTED_DB=$(ROUTED_DB) $(OPENROAD) -no_init -exit scripts/hold_share.tcl \
-	  > $(CHECKS)/hold_share.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^hold_share" $(CHECKS)/hold_share.log; exit $$status
+	  > $(CHECKS)/hold_share.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^TARGET\|^hold_share" $(CHECKS)/hold_share.log; exit $$status
 
 # Utilization of the placed and the final database, and the die outline
 utilization:
@@ -357,3 +358,6 @@ include views.mk
 include proofs.mk
 include power.mk
 include paths.mk
+include regs.mk
+include trialpaths.mk
+include spares.mk

@@ -22,7 +22,8 @@ PATHS_FOCUS ?= \
   lbuf2_sram_enable u_core.u_lbuf.g_memory?2?.u_sram.u_macro/A_MEN \
   lbuf2_sram_data u_core.u_lbuf.g_memory?2?.u_sram.u_macro/A_DIN* \
   map_sram_address u_core.u_tower.u_map.u_macro/A_ADDR* \
-  map_sram_enable u_core.u_tower.u_map.u_macro/A_MEN
+  map_sram_enable u_core.u_tower.u_map.u_macro/A_MEN \
+  clock_gate_enables */GATE
 
 .PHONY: worst-paths worst-paths-bad output-pads
 

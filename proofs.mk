@@ -83,7 +83,7 @@ tmr-proof-bad:
 	done; exit $$status
 
 # Three flops a bit on three gated clocks in every triplicated register of the synthesized chip
-NETLIST ?= build/flow/results/ihp-sg13g2/ptt_chip/base/1_2_yosys.v
+NETLIST ?= $(RESULTS)/1_2_yosys.v
 TMR_CHECKS = build/checks/tmr
 
 tmr-check:

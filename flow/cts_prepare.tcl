@@ -15,7 +15,7 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set clock_nets [sta::find_all_clk_nets]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] != "SIGNAL" || [$net getFirstOutput] == "NULL" || [load_count $net] <= 8
-      || [lsearch -exact $clock_nets $net] >= 0} {
+      || [lsearch -exact $clock_nets $net] >= 0 || [[[$net getFirstOutput] getInst] isDoNotTouch]} {
     continue
   }
   set loads [load_count $net]

@@ -84,11 +84,14 @@ proc group_slack {group scene delay} {
 }
 
 # Report setup at the slow corner and hold at both, per clock
-# trg_clk and rdo_clk are generated on the ports, and with both corners in one session
-# their latency mixes the corners (slow data against a fast strobe). Their figures here
-# are pessimistic by about 3 ns; judge them with one corner loaded.
 proc report_clock_slack {stage} {
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    # Leave the forwarded clocks to make ddr-margin, since with both corners loaded their
+    # latency mixes the corners and reads about 2 ns short
+    if {[get_property [get_clocks $clock] is_generated]} {
+      puts "$stage: clock $clock forwarded, its outputs are timed one corner at a time by make ddr-margin"
+      continue
+    }
     lassign [group_slack $clock slow max] setup total failing
     lassign [group_slack $clock slow min] hold_slow
     lassign [group_slack $clock fast min] hold_fast

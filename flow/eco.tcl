@@ -126,7 +126,7 @@ if {$mode == "func"} {
 
 if {$mode == "func"} {
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
 }
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 

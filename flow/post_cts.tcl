@@ -17,8 +17,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Feed the macros and balance bc_clk against core_clk
+# Save the tree as built, then feed the clock gates from higher in it
 source $::env(FLOW_SCRIPTS)/cts_report.tcl
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_built.odb
+report_clock_insertion cts_built
+set ::feed_pass 1
+source $::env(FLOW_SCRIPTS)/cts_gate_feed.tcl
+report_clock_insertion cts_fed
+
+# Feed the macros and balance bc_clk against core_clk
 source $::env(FLOW_SCRIPTS)/cts_macros.tcl
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/cts_balance.tcl
@@ -37,6 +44,20 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 puts "cts: [expr {[llength [get_cells -quiet hold*]] - $hold_buffers}] hold buffers inserted"
+report_clock_insertion cts_repaired_once
+
+# Feed the gates still late from higher in the tree, now that repair has freed their enables,
+# then repair again
+set ::feed_pass 2
+source $::env(FLOW_SCRIPTS)/cts_gate_feed.tcl
+detailed_placement
+estimate_parasitics -placement
+set hold_buffers [llength [get_cells -quiet hold*]]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: [expr {[llength [get_cells -quiet hold*]] - $hold_buffers}] hold buffers inserted after the second feed"
 report_clock_insertion cts_repaired
 report_clock_slack cts_repaired
 report_sram_inputs cts_repaired

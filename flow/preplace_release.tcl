@@ -30,3 +30,6 @@ puts "Release: $released cells free to legalize"
 
 # Put the clock gates among their registers
 source $::env(FLOW_SCRIPTS)/gate_place.tcl
+
+# Place the spare cells for metal-only changes
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

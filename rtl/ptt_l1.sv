@@ -228,7 +228,8 @@ module ptt_l1 (
       if (issue) begin
         copy_active <= ~issue_last;
         copy_index <= issue_index + 2'd1;
-        lbuf_read_address <= head_first + {7'd0, issue_index};
+        // Add the index before the start decision arrives, which comes from the room test
+        lbuf_read_address <= copy_start ? head_first : head_first + {7'd0, copy_index};
       end
       lbuf_read <= copy_start ? ~head_stale : issue;
     end

@@ -22,17 +22,27 @@ module ptt_sram_derand (
   // without delay cells.
   always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      macro_address <= '0;
+      macro_write_data <= '0;
+    end else begin
+      macro_address <= address;
+      macro_write_data <= write_data;
+    end
+  end
+
+  // Keep the control registers of each macro apart
+  // Synthesis would otherwise merge them with the equal ones of the macros beside this one,
+  // and a single register then drives every macro's control pins over half a period.
+  (* keep *)
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
       macro_read <= 1'b0;
-      macro_address <= '0;
-      macro_write_data <= '0;
     end else begin
       macro_enable <= enable;
       macro_write <= enable & write;
       macro_read <= enable & ~write;
-      macro_address <= address;
-      macro_write_data <= write_data;
     end
   end
 

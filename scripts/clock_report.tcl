@@ -217,7 +217,8 @@ foreach sink $sinks {
 }
 
 # Every register clock pin must hang from one of the six trees
-set registers [llength [all_registers -clock_pins]]
+# Leave out the spare flops, whose cluster gate is tied off
+set registers [llength [lsearch -all -inline -not -glob [lmap pin [all_registers -clock_pins] {get_full_name $pin}] spare_*]]
 set reached [llength [lsort -unique [lmap sink $sinks {lindex $sink 0}]]]
 result [expr {$reached == $registers}] "$mode: $reached of $registers register clock pins reached from the clock pads"
 foreach tree [dict keys $insertions] {
@@ -264,6 +265,25 @@ foreach tree [dict keys $limits] {
   if {[dict size $edges] == 2} {
     puts [format "INFO %s %s %s: falling-edge sinks %.3f ns later than rising-edge ones on average" $corner $mode $tree \
       [expr {[mean [dict get $edges falling]] - [mean [dict get $edges rising]]}]]
+  }
+}
+
+# Release targets at the slow corner, tighter than the limits
+# A missed target is reported, not failed, and stands in tb/pending with its cause.
+proc target {met message} {
+  puts "TARGET [expr {$met ? "met" : "missed"}] $message"
+}
+if {$mode == "func" && $corner == "slow" && [dict exists $insertions core_clk]} {
+  set core_all [lmap entry [dict get $insertions core_clk] {lindex $entry 0}]
+  set core_rising [lmap entry [dict get $insertions core_clk] {expr {[lindex $entry 2] ? [continue] : [lindex $entry 0]}}]
+  target [expr {[tcl::mathfunc::max {*}$core_all] <= 3.15}] [format "slow core_clk: insertion %.3f ns (target 3.15, limit 3.5)" \
+    [tcl::mathfunc::max {*}$core_all]]
+  target [expr {[spread $core_rising] <= 0.25}] [format "slow core_clk: rising-edge skew %.3f ns (target 0.25, limit 0.6)" \
+    [spread $core_rising]]
+  if {[dict exists $insertions bc_clk]} {
+    set bc_rising [lmap entry [dict get $insertions bc_clk] {expr {[lindex $entry 2] ? [continue] : [lindex $entry 0]}}]
+    set offset [expr {[mean $bc_rising] - [mean $core_rising]}]
+    target [expr {abs($offset) <= 0.1}] [format "slow bc_clk: mean insertion %+.3f ns from core_clk's rising-edge mean (target 0.1)" $offset]
   }
 }
 

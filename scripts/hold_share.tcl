@@ -42,6 +42,8 @@ if {$cell_area == 0.0} {
 set share [expr {$hold_area / $cell_area}]
 puts [format "hold_share: %d hold buffers and %d other delay cells, %.0f um2 of %.0f um2 of standard cells" \
   $hold_buffers $delay_cells $hold_area $cell_area]
+puts [format "TARGET %s hold buffers and delay cells %.2f%% of standard-cell area (release target 0.5%%)" \
+  [expr {$share <= 0.005 ? "met" : "missed"}] [expr {100 * $share}]]
 if {$share <= $limit} {
   puts [format "PASS hold buffers and delay cells %.2f%% of standard-cell area (limit %.0f%%)" [expr {100 * $share}] [expr {100 * $limit}]]
   exit 0

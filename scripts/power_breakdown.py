@@ -110,6 +110,8 @@ def read_dump(path):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     if not name.startswith("u_core."):
         return "others"
     unit = re.sub(r"\[.*", "", name.split(".")[1])

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst-path tables from the sessions of scripts/worst_paths.tcl."""
+"""Worst-path tables from the sessions of scripts/worst_paths.tcl or scripts/trial_paths.tcl."""
 import argparse
 import collections
 import hashlib
@@ -22,6 +22,7 @@ ITEMS = {
 }
 
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb)|^sg13g2_IOPad")
+CLOCK_GATE_CELL = re.compile(r"^sg13g2_slgcp_")
 NUMBER = r"-?\d+\.\d+"
 PIN_LINE = re.compile(rf"^\s*((?:{NUMBER}|\d+)(?:\s+{NUMBER})*)\s+([\^v])\s+(\S+)\s+\((\S+)\)$")
 NET_LINE = re.compile(r"^\s+(\S+) \(net\)$")
@@ -29,6 +30,7 @@ LABEL_LINE = re.compile(rf"^\s*((?:{NUMBER}\s+)*{NUMBER})\s+(?:([\^v])\s+)?(cloc
                         r"|clock network delay \((?:propagated|ideal)\)|clock source latency|input external delay"
                         r"|output external delay|clock uncertainty|inter-clock uncertainty|clock reconvergence pessimism"
                         r"|library (?:setup|hold|recovery|removal) time|data arrival time|data required time"
+                        r"|max_delay|min_delay"
                         r"|slack \((?:MET|VIOLATED)\)|time borrowed from endpoint)$")
 SKIPPED_LINE = re.compile(r"^(|-+|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description)$")
 
@@ -74,10 +76,12 @@ def family(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
 
-def path_class(start, end, role):
+def path_class(start, end, role, end_cell):
     start_family = family(start.rsplit("/", 1)[0] if "/" in start else start).replace("u_core.", "")
     end_pin = end.rsplit("/", 1)[-1] if "/" in end else ""
     end_family = family(end.rsplit("/", 1)[0] if "/" in end else end).replace("u_core.", "")
+    if end_pin == "GATE" and CLOCK_GATE_CELL.match(end_cell):
+        return "clock gate enables"
     if unit(start) == "scan lockup":
         return "scan lockup latch to the next register"
     if end_pin in ("SCD", "SCE"):
@@ -105,7 +109,7 @@ def parse_block(text, where):
             match = re.match(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?$", line)
             if match:
                 path["start_name" if match[1] == "Startpoint" else "end_name"] = match[2]
-            elif re.match(r"^Path Group: (\S+)$", line):
+            elif re.match(r"^Path Group: (\S.*)$", line):
                 path["group"] = line.split(": ")[1]
             elif re.match(r"^Path Type: (max|min)$", line):
                 path["type"] = line.split(": ")[1]
@@ -204,6 +208,13 @@ def measure(path, lengths, where):
     pins = path["pins"]
     launch = clock_of(path, "launch")
     capture = clock_of(path, "capture")
+
+    # Take a set_max_delay or set_min_delay path's limit as its capture edge
+    # Such a path ignores the clock latency, so the report shows neither clock.
+    limit = [label for label in ("max_delay", "min_delay") if label in path["labels"]]
+    if launch is None and capture is None and limit:
+        launch = ("path delay", "-", 0.0)
+        capture = ("path delay", "-", label_value(path, limit[0], "capture"))
     if launch is None or capture is None:
         fail(f"{where}: no launch or capture clock edge")
     launch_latency = label_value(path, "clock network delay (propagated)", "launch",
@@ -286,8 +297,19 @@ def find_path(parsed, rpt, side, slack, start, end, lengths):
     path = candidates[0]
     figures = measure(path, lengths, f"{rpt} {start} to {end}")
     figures.update({"slack": slack, "start": start, "end": end, "start_unit": unit(start), "end_unit": unit(end),
-                    "group": path["group"]})
+                    "group": path["group"], "end_cell": path["pins"][-1]["cell"]})
     return figures
+
+
+def read_trial(folder, mode, corner, database):
+    """Check that a trial session read the given database at its mode and corner."""
+    fields = dict(read_tsv(folder / "trial.tsv", 2))
+    if "database" in fields:
+        fields["database"] = str(pathlib.Path(fields["database"]).resolve())
+    expected = {"database": str(database.resolve()), "mode": mode, "corner": CORNERS[corner], "parasitics": "placement"}
+    for key, value in expected.items():
+        if fields.get(key) != value:
+            fail(f"{folder / 'trial.tsv'}: {key} {fields.get(key)!r}, expected {value!r}")
 
 
 def read_session(folder, mode, corner, check, side, report):
@@ -309,9 +331,16 @@ def read_session(folder, mode, corner, check, side, report):
     worst = {}
     for which, role, port, slack, end, start in roles:
         worst[(which, role, port)] = (float(slack), end, start)
-    items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
+    items = {item["name"]: item for item in report["checks"]["slack"]["items"]} if report else {}
     compared = []
     for kind, (which, role_names, port) in ITEMS.items():
+        if report is None:
+            found = [worst[(which, role, port)] for role in role_names if (which, role, port) in worst]
+            if found:
+                compared.append(f"{kind} {min(found)[0]:.4f}")
+            elif kind in ("setup", "hold"):
+                fail(f"{where}: no {kind} path")
+            continue
         name = f"{kind}/{mode}/{CORNERS[corner]}"
         if name not in items:
             if kind in ("setup", "hold"):
@@ -328,13 +357,16 @@ def read_session(folder, mode, corner, check, side, report):
         if abs(slack - expected) >= 0.0005 or my_end != end or my_start != start:
             fail(f"{where}: {kind} {slack:.4f} ns {my_start} to {my_end}, sign-off {expected} ns {start} to {end}")
         compared.append(f"{kind} {slack:.4f}")
-    print(f"worst_paths: {where}: sign-off items agree: {', '.join(compared)}")
+    if report is None:
+        print(f"worst_paths: {where}: worst by check: {', '.join(compared)}")
+    else:
+        print(f"worst_paths: {where}: sign-off items agree: {', '.join(compared)}")
 
     # Match each ranked endpoint with its path report
     paths = []
     for rank, slack, role, start, end in paths_tsv:
         figures = find_path(parsed, rpt, side, float(slack), start, end, lengths)
-        figures.update({"rank": int(rank), "role": role, "class": path_class(start, end, role)})
+        figures.update({"rank": int(rank), "role": role, "class": path_class(start, end, role, figures["end_cell"])})
         paths.append(figures)
     if len(paths) == 0:
         fail(f"{where}: no paths")
@@ -434,9 +466,25 @@ def main():
     parser.add_argument("--work", default="build/h_paths")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tables", help="RST tables for the run record (default WORK/worst_paths_tables.rst)")
+    parser.add_argument("--trial", metavar="ODB", help="tabulate scripts/trial_paths.tcl sessions on this database")
     args = parser.parse_args()
     signoff = pathlib.Path(args.signoff_out)
     work = pathlib.Path(args.work)
+
+    # Take a trial database as it is, with its net lengths from placement
+    if args.trial:
+        trial = pathlib.Path(args.trial)
+        if not trial.is_file():
+            fail(f"{trial} is missing")
+        digest = hashlib.sha256(trial.read_bytes()).hexdigest()
+        print(f"worst_paths: {trial}: sha256 {digest}")
+        print("worst_paths: trial database, no sign-off figures to compare")
+        report = None
+        results = {"trial": str(trial), "sha256": digest, "parasitics": "placement", "modes": {}}
+        text = [f"Trial database {trial} (sha256 {digest}), parasitics estimated from placement; "
+                "net lengths are the half perimeter of the placed pins.\n"]
+        tabulate(args, work, report, results, text, trial)
+        return
 
     # Check that the database is the one sign-off recorded
     report_path = signoff / "report.json"
@@ -454,11 +502,17 @@ def main():
 
     results = {"signoff_out": str(signoff), "database": source, "sha256": digest, "modes": {}}
     text = [f"Sign-off folder {signoff}, database {source} (sha256 {digest}).\n"]
+    tabulate(args, work, report, results, text, None)
+
+
+def tabulate(args, work, report, results, text, trial):
     lengths = {}
     for mode in args.modes:
         results["modes"][mode] = {}
         for check, corner, side in SESSIONS:
             folder = work / f"{mode}_{corner}"
+            if trial:
+                read_trial(folder, mode, corner, trial)
             paths, focus = read_session(folder, mode, corner, check, side, report)
             for name, length, _ in read_tsv(folder / "nets.tsv", 3):
                 lengths[name] = float(length)

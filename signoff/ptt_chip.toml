@@ -128,14 +128,15 @@ reason = "the tester holds rst_n high while it shifts, and test mode bypasses th
 name = ["u_core.u_trg_out.u_ddr.fall_*", "u_core.u_rdo_out.u_ddr_out.fall_*"]
 reason = "the DDR outputs launch their second half and the forwarded clock's falling edge from falling-edge core_clk registers, whose clock arrives later than the rising-edge registers' by the core_clk input pad's falling delay (about 1.2 ns more than its rising delay at the slow corner); the port budget at both forwarded edges is timed by the slack check"
 
-# Release 2.0 targets
-# Power of the workload run at the typical corner in the func mode, about a third below release
-# 1.1's 73.8 mW, with the core_clk registers clock-gated
+# Release 2.1 targets
+# Power of the workload run at the typical corner in the func mode, at most 1 mW above release
+# 2.0's 41.44 mW: the per-macro control registers, the spare clock gates and the branch buffers
+# of the balanced tree cost a little clock power, and nothing in release 2.1 saves any
 [[goal]]
 figure = "power_mw"
-max = 50
+max = 42.5
 
-# Setup at the slow corner no worse than release 1.1's +0.085 ns
+# Setup at the slow corner of at least the setup uncertainty again, gate enables included
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.085
+min = 0.25
