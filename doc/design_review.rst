@@ -159,3 +159,38 @@ The findings below concern the clock gating of release 2.0 (implementation plan,
      - minor
      - The link domains stay ungated. Synthesis gates only banks on the ``core_clk`` root, and no kept gate lies in a link domain.
      - Trial and routed clock reports per link clock (``make clock-report``, own check): insertion at the slow corner 0.869 to 1.180 ns on the trial tree and 0.855 to 0.978 ns routed, with 0.027 ns of skew at most, against 2.0 ns
+
+Release 2.1: margin recovery and spare cells
+--------------------------------------------
+
+The findings below concern the balanced clock tree, the setup margin and the spare cells of release 2.1 (implementation plan, section Margin recovery and spare cells). The last column names the checks and runs that cover each finding. Their results are in the run records Release 2.1 trial and Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Balancing the gates takes back setup that release 2.0's record counts as slack. In release 2.0 the gated registers and their gates see the clock about 0.15 ns late, and the paths into them and the gate enables count that delay as setup slack. Moved up the tree, they lose it, so release 2.0's worst paths understate what limits release 2.1.
+     - serious
+     - A gate is moved no earlier than its enable's setup slack less 0.35 ns allows (``GATE_FEED_MARGIN``), and a second pass after the first repair moves the gates still late. The flow repairs setup to 0.4 ns at the clock tree and global routing and to 0.3 ns in the ECO. The RTL changes go at the causes that the worst paths show: a set of control registers for each latency-buffer and derandomizer macro, and the L1 read address formed ahead of the start decision.
+     - The worst-path record of release 2.0 and the trial worst-path record after balancing (``make worst-paths``, ``make trial-paths``), and the flow's clock gate enable report (``report_clock_gates``) after the clock-tree repair and in the final report. Each RTL change cites the trial record
+   * - M2
+     - Spare flops with tied-low clocks are unclocked registers. Timing would report them without a clock, and a metal-only change would have no clock at hand for a new register.
+     - serious
+     - The flops of each cluster hang on a spare clock gate fed from the ``core_clk`` tree, with its enable and test enable tied low. A change re-ties the enable. Timing still sees the spare flops without a clock, because the gate's enable is a constant, and ``make clock-report`` leaves their clock pins out of its count for that reason.
+     - Sign-off's ``constrained`` and ``clocks`` checks, and ``make clock-report`` and ``make spare-check`` on the trial and routed databases. The sign-off result is in the run record Release 2.1
+   * - M3
+     - The power target counted a saving that does not exist. Nothing in release 2.1 saves power, and the control-register copies, the spare cells and the rebuilt gate branch of the tree each add a little.
+     - serious
+     - The goal is at most 42.5 mW against release 2.0's 41.44 mW, with no saving claimed. Control registers are split only where the worst-path record shows them limiting (9 flops, not the 35 of every shared macro input register), and the spare flops sit behind closed gates.
+     - ``make trial-power`` on the trial tree, and sign-off's ``power`` and ``goals`` checks
+   * - M4
+     - The tree builder's own balancing cannot reach 0.25 ns. It hangs each gate's tree below the gate, which left the gated registers about 0.15 ns late and 0.487 ns of rising-edge skew in release 2.0, and it balances the free registers against the deeper gate branches with buffers of a single load.
+     - minor
+     - The gate branch is built again after the tree, three levels of buffers with at most 8 loads each, so that no later split adds a buffer ahead of the registers, and the falling-edge insertion is measured after each change.
+     - ``make clock-report`` at every corner on the trial tree and on the routed chip, with its ``TARGET`` lines

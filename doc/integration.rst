@@ -3,6 +3,78 @@ Savonlinna-PTT integration notes
 
 Savonlinna-PTT is delivered as a complete die, ``ptt_chip``, 4092.00 x 1277.64 um, with its own pad ring and seal ring. These notes give what you need to place it on a board and bring it up. The behaviour at the ports and registers is defined in the specification (Savonlinna-PTT interface), and the pad ring, clocking and budgets are derived in the Savonlinna-PTT implementation plan. Figures that were measured name the run that gave them. They come from the signed-off chip of release 1.0 (``runs/release.rst``) unless a section names another release.
 
+Release 2.1
+-----------
+
+Release 2.1 has the function of release 2.0, cycle for cycle at every port in normal operation, with the same difference after a BC phase slip (specification, section Clock gating). It is built again from synthesis in release 2.0's pad ring, outline (4092.00 x 1277.64 um), macro row and power grid. The pinout, pad cells, port budgets and the set of hand-off views are unchanged, so it fits the same package, bonding diagram and board, and ``doc/pinout.csv`` still applies. Inside the core it balances the gated clock tree, gives each latency-buffer and derandomizer macro its own control registers for setup margin, and adds spare cells for metal-only changes (implementation plan, section Margin recovery and spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Setup goal, ``func``, slow corner
+     - at least +0.085 ns
+     - at least +0.25 ns
+   * - Power goal, ``test=workload``, typical corner
+     - at most 50 mW
+     - at most 42.5 mW
+   * - Rising-edge ``core_clk`` skew, slow corner
+     - 0.487 ns
+     - target 0.25 ns, limit 0.6 ns
+   * - Functional registers
+     - 5,371
+     - 5,380
+   * - Spare cells
+     - None
+     - 45 clusters of 20 cells, 90 of them flops, none on a scan chain
+
+The netlist and the scan chains are new, so generate the scan patterns from the release 2.1 netlist. The release 2.1 figures, the clock insertion and skew at each corner among them, are in the run record Release 2.1 (section Release run). Release 2.0 stays buildable from commit ce39ad7 in the way described for releases 1.0 and 1.1 below.
+
+Clock tree
+~~~~~~~~~~
+
+The gate branch of the ``core_clk`` tree is built again after the tree builder, with three levels of buffers from the root, so that the gated registers see the clock closer to the free rising-edge registers than the 0.15 ns after them of release 2.0. The falling-edge registers are not delayed, and ``bc_clk`` is still balanced to the rising-edge mean of ``core_clk``. Nothing changes at the pins, and the clock requirements of section Clocks hold as before.
+
+Spare cells
+~~~~~~~~~~~
+
+The 45 clusters lie on a 17 x 3 grid over the standard-cell rows, at a pitch of 199.9 x 194.0 um, with 10 grid points moved off the macros, their halos and the fences of the SRAM registers. Each cluster sits on three adjacent rows. In the trial placement the farthest standard-cell site lies 141.3 um from its nearest cluster centre, against a limit of 150 um. ``make spare-check`` measures it again on the routed chip as one of the own checks.
+
+Each cluster holds two reset flops with a clock gate of their own, eight logic gates (NAND2, NOR2, AND2, OR2, A21OI, O21AI, XOR2 and MUX2), two small inverters, a strong inverter and a strong buffer (``sg13g2_inv_8`` and ``sg13g2_buf_8``), four tie-low cells and one tie-high cell. The specification lists the cells with their connections (section Spare cells). A cell is named ``spare_<n>_<role>`` (``spare_12_nand2``, for example), where *n* is the cluster number from 0 to 44. The tie nets are ``spare_<n>_low0`` to ``spare_<n>_low3`` and ``spare_<n>_high``, and the gated clock of the flops is ``spare_<n>_gclk``. Every logic input is tied, every output is open, and the cluster gate's ``GATE`` and ``SCE`` are tied low, so the spare flops draw no clock power.
+
+The logic cells and ties carry the database's do-not-touch flag, which the resizer, the tree builder and the ECO respect. The flops and the cluster gate carry none. Timing sees the spare flops without a clock, because their gate's enable is a constant, and ``make clock-report`` leaves their clock pins out of its count.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change rewires spare cells of the routed chip and leaves every cell where it is. Work on the final database, ``6_final.odb`` of the ECO results (``build/flow/results/ihp-sg13g2/ptt_chip/eco``), in this order:
+
+#. Choose the spares of the clusters nearest the logic you change.
+#. Clear the do-not-touch flag on each spare cell you use (``$inst setDoNotTouch 0``). The database refuses to disconnect or delete a cell that carries it (ODB-0370 and ODB-0362).
+#. Disconnect the spares' inputs from the tie nets, connect them to the new logic, and connect their outputs to the loads. For a register, connect ``D`` and re-tie the cluster gate's ``GATE`` from its tie-low net to the enable. Both flops of the cluster then see the clock, and ``RESET_B`` stays tied high until you connect it to a reset.
+#. Run ``global_route -start_incremental``, destroy the wire of every net you touched (``odb::dbWire_destroy [$net getWire]``), then run ``global_route -end_incremental`` and ``detailed_route``. Leave the fill cells in place, because ``base_layers`` compares them too.
+#. Write the result as the final database of a new flow variant, and run the flow's report and GDS steps on it (``do-6_report`` and ``do-gds``, as the ECO stage does for its variant ``eco``), then the seal ring and fill (``scripts/seal_fill.sh``, as ``make gds`` does).
+
+In OpenROAD, steps 2 and 3 for one input of a spare NAND gate read:
+
+.. code-block:: tcl
+
+   set block [ord::get_db_block]
+   set nand [$block findInst spare_12_nand2]
+   $nand setDoNotTouch 0
+   [$nand findITerm A] disconnect
+   [$nand findITerm A] connect [$block findNet NEW_NET]
+
+Prove the change with a sign-off configuration of its own. Point ``files.odb`` and ``files.gds`` at the new variant and ``files.synth`` at a fresh synthesis of the changed RTL, so that ``equiv`` compares the changed chip with it. Add a ``[frozen]`` table whose ``start`` is the release's final database and which keeps ``base_layers``, that is the same cells in the same places, fill included (``signoff help logic``, section frozen). Name in ``except`` only the cells that the change must add, if any, with a reason.
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/results/ihp-sg13g2/ptt_chip/eco/6_final.odb"
+   keep = ["base_layers"]
+
 Release 2.0
 -----------
 

@@ -10,6 +10,8 @@ The RTL of release 1.0 is frozen at commit e37173f, the last commit that changed
 
 Release 2.0 is a new RTL version and is built again from synthesis. Its sources are release 1.1's with the parity check folded into ``rtl/`` (commit 44a62db) and the clock gating added (commit 061eb71, section Clock gating). The testbench, the reference model and the injecting model of the 512x32 macro are release 1.1's and are locked, so release 2.0 is verified against release 1.1's behaviour. The first full pass of release 2.0 from synthesis to sign-off passed without an RTL change (``runs/release_2_0.rst``), so the RTL of release 2.0 is frozen at commit 061eb71, the last commit that changed ``rtl/``. From then on any RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
+Release 2.1 keeps release 2.0's function, cycle for cycle at every port in normal operation, with the same difference after a BC phase slip (section Clock gating). Its RTL changes are for setup margin only, with their reasons in release 2.0's worst-path record and the trial of release 2.1 (run record Release 2.1 trial): each latency-buffer and derandomizer macro has its own control registers, and the L1 queue forms the same latency-buffer read address ahead of its start decision (implementation plan, section Margin recovery and spare cells). The chip also holds spare cells without function (section Spare cells). The testbench, the reference model and the SRAM model stay release 1.1's and locked.
+
 Clocks and cycle numbering
 --------------------------
 
@@ -370,3 +372,38 @@ Each deskew lane holds one entry per BC, (``DESKEW_TAPS`` + 2) div 3 entries (12
 The one difference comes after a BC phase slip, that is a reload of the core phase counter in phase 0 or 2, which sets ``STATUS`` bit 8. Hits can then arrive 2 cycles apart, which one entry per BC cannot hold, and the deskewed hits differ from release 1.1's until the line has flushed.
 
 Release 2.0 keeps release 1.x's die (4092.00 x 1277.64 um), pad ring, macro row, power grid and core (3397.92 x 582.12 um), so it fits the same package, bonding diagram and board. Its starting utilization in that core is 48.5% (Release 2.0 trial, ``runs/release_2_0_trial.rst``). A die sized for 52% starting utilization would be only about 40 um (3%) shorter, which would not justify a new bonding and package. The placed cell count of release 2.0 is 31,420 (run record Release 2.0, ``runs/release_2_0.rst``), and it replaces the planned size of about 31,000 placed cells. ``DESKEW_TAPS`` stays 36, its largest accepted value, and nothing is added to reach a size.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 holds 45 clusters of 20 spare cells spread over the standard-cell area, for metal-only changes after release. They have no function: every logic input is tied, every output is open, and the clock of their flops stays gated off. Nothing that you see at the ports and registers depends on them. A cluster is numbered *n* from 0 to 44, and its cells are named ``spare_<n>_<role>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Connections
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_dfrbp_1``
+     - ``D`` tied low, ``RESET_B`` tied high (inactive), ``CLK`` on the cluster gate's ``GCLK`` (net ``spare_<n>_gclk``), outputs open
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - ``GATE`` and ``SCE`` tied low, ``CLK`` a sink of the ``core_clk`` tree
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - Inputs tied low, output open
+   * - ``a21oi``, ``o21ai``, ``xor2``, ``mux2``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - Inputs tied low, output open
+   * - ``inv0``, ``inv1``, ``inv8``, ``buf8``
+     - ``sg13g2_inv_1`` (two), ``sg13g2_inv_8``, ``sg13g2_buf_8``
+     - Input tied low, output open
+   * - ``tielo0`` to ``tielo3``
+     - ``sg13g2_tielo``
+     - Drive the nets ``spare_<n>_low0`` to ``spare_<n>_low3``, which carry the cluster's 27 tied-low inputs, at most 8 each
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - Drives the net ``spare_<n>_high`` to the two ``RESET_B`` pins
+
+The cluster gate never opens, in normal operation or in shift mode, so the spare flops are never clocked. They are plain flops, not scan cells, and are on no scan chain. The spare gates come in addition to the gates of section Clock gating.

@@ -1,7 +1,7 @@
 Savonlinna-PTT implementation plan
 ==================================
 
-Savonlinna-PTT is built flat as one level, ``ptt_chip``, in IHP SG13G2. The top module ``ptt_chip`` holds the pad ring and the core module ``ptt_core``. The core runs at 120.24 MHz, three core cycles to a bunch crossing (BC), and contains six SRAMs and about 29,500 placed standard cells in release 1.x. Release 2.0 adds clock gating for power (section Clock gating for power). What you see at the ports and registers, and the cycle timing of every result, is defined in the specification (Savonlinna-PTT interface). This plan describes how the chip is built to meet it.
+Savonlinna-PTT is built flat as one level, ``ptt_chip``, in IHP SG13G2. The top module ``ptt_chip`` holds the pad ring and the core module ``ptt_core``. The core runs at 120.24 MHz, three core cycles to a bunch crossing (BC), and contains six SRAMs and about 29,500 placed standard cells in release 1.x. Release 2.0 adds clock gating for power (section Clock gating for power), and release 2.1 wins back setup margin and adds spare cells (section Margin recovery and spare cells). What you see at the ports and registers, and the cycle timing of every result, is defined in the specification (Savonlinna-PTT interface). This plan describes how the chip is built to meet it.
 
 Data flow
 ---------
@@ -624,3 +624,148 @@ Method
 ~~~~~~
 
 Each step is first run as a trial: synthesis, placement and the clock tree, then placed timing at the slow corner with scan flops, gates, OCV and uncertainty, and a placed power estimate by unit. The full run to the routed and signed-off chip follows the trial. The floorplan keeps release 1.x's core height with ``CORE_HEIGHT`` = 582.12 in ``flow/config.mk``, and ``flow/floorplan_size.tcl`` computes the starting utilization from it (specification, section Clock gating).
+
+Margin recovery and spare cells (release 2.1)
+---------------------------------------------
+
+Release 2.1 is release 2.0's function, cycle for cycle at every port in normal operation. It is built again from synthesis in the same pad ring, outline (die 4092.00 x 1277.64 um, core 3397.92 x 582.12 um), macro row and power grid, and the testbench, reference model and SRAM model stay release 1.1's and locked. As in release 2.0, the deskewed hits after a BC phase slip differ from release 1.1's until the per-BC lines have flushed (specification, section Clock gating). Release 2.1 makes three changes. The gated clock tree is balanced, setup margin is won back where release 2.0's worst paths are limited, and spare cells are placed for metal-only changes.
+
+Release 2.0 closed with +0.115 ns of setup at the slow corner, less than half the 0.2495 ns setup uncertainty of ``core_clk``. Release 2.1 sets these goals and targets. The release 2.0 figures come from its release run (run record Release 2.0).
+
+.. list-table:: Goals and targets of release 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Limit
+   * - Setup slack, ``func``, slow corner, clock gate enables included
+     - +0.115 ns
+     - at least +0.25 ns (goal)
+     - no negative slack
+   * - Power, ``test=workload``, typical corner, ``func``
+     - 41.44 mW
+     - at most 42.5 mW (goal)
+     - 
+   * - Rising-edge ``core_clk`` skew, slow corner
+     - 0.487 ns
+     - at most 0.25 ns (target)
+     - 0.6 ns
+   * - ``core_clk`` insertion, slow corner
+     - 3.286 ns
+     - at most 3.15 ns (target)
+     - 3.5 ns
+   * - ``bc_clk`` mean insertion from the rising-edge mean of ``core_clk``, slow corner
+     - +0.027 ns
+     - within 0.1 ns (target)
+     - 
+   * - Hold buffers and delay cells
+     - 1.07% of cell area
+     - at most 0.5% (target)
+     - 8%
+
+The setup goal is about the setup uncertainty again. The power goal leaves about 1 mW over release 2.0, because nothing in release 2.1 saves power, and the control-register copies, the spare clock gates and the rebuilt gate branch each cost a little. Both goals are checks of the sign-off configuration (``signoff/ptt_chip.toml``, ``setup_slack_func_slow_1p08V_125C_ns`` and ``power_mw``). The targets are tighter than the specification's limits. ``make clock-report`` and ``make hold-share`` print each target beside its limit as a ``TARGET met`` or ``TARGET missed`` line. A missed target does not fail the check, and it is listed in ``tb/pending`` with its cause.
+
+Clock tree
+~~~~~~~~~~
+
+In release 2.0 the tree builder took the clock pin of each clock gate for a leaf and hung the gate's own tree below it. The gated registers therefore came about 0.15 ns after the free ones, and the rising-edge skew of ``core_clk`` reached 0.487 ns at the slow corner. The builder also balanced the free register tree against the deeper gate branches with buffers of a single load, which delayed the falling-edge registers as well. ``flow/cts_gate_feed.tcl``, sourced from ``flow/post_cts.tcl`` once the tree is built and its nets over 8 loads are split, reworks the ``core_clk`` tree in these steps:
+
+#. Each buffer below the first stage that drives a single buffer is bypassed, where the net above it has room for one more load (two buffers in the trial).
+#. A free rising-edge register that hangs on a net which also drives buffers comes a stage early. Where it is more than 0.1 ns ahead of the free registers' mean arrival, it gets a buffer of its own.
+#. The gate branch is built again. Every clock gate is taken off the builder's branch, which then goes with its dummy loads, and the gates are clustered by place under new ``sg13g2_buf_16`` buffers, 8 gates a buffer, those buffers again 8 a buffer, and the top buffer sits by the root's driver on the root net (1, 6 and 46 buffers in the trial, against five levels of four gates a driver from the builder). No clock net then exceeds the Liberty fanout limit of 8, so the flow's later net split never puts a buffer ahead of the registers.
+#. The buffers directly above the gates are sized down, a step a round for up to three rounds, while their gates' registers arrive more than 0.05 ns before the free registers' mean.
+#. After the first timing repair, a gate whose enable is left with less than 0.3 ns of setup slack at the tree (``GATE_FEED_MARGIN``, against the +0.25 ns goal and the estimate's error) gets its clock back through one more buffer, and timing is repaired again. This is how no gate advances further than its enable's slack allows.
+
+The falling-edge registers are not delayed and get no buffer ahead of them. ``bc_clk`` is then balanced to the rising-edge mean of ``core_clk`` by ``flow/cts_balance.tcl``, as in release 2.0.
+
+The trial trees showed where the gains stop (run record Release 2.1 trial). ``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable (``sg13g2_lgcp_1`` has none), and it is weak, so a gate with the two buffer stages below it takes about 0.5 ns, while the free tree needs about 1.3 ns to spread across the 3.4 mm core. A gate branch of three levels therefore still brings the gated registers about 0.1 ns after the free ones. Three other arrangements were tried on the trial trees and dropped. Feeding each gate from a branch buffer on a higher net of the builder's branch loaded those nets, which then ran 0.2 ns later, and left the skew at 0.42 to 0.52 ns. Lifting the gates a stage where the net above had room found no such net, because every driver of gates had four and the net above six buffers. Letting each gate drive its leaf buffers directly made the gated registers far later, because the gate is weak.
+
+Setup margin
+~~~~~~~~~~~~
+
+Balancing the gates takes back setup that release 2.0 had from its late gated clocks (design review, M1), so the margin is recovered at the causes of release 2.0's worst paths. Its worst-path record (``make worst-paths``, ``func`` mode, slow corner) has these limiting classes:
+
+.. list-table:: Limiting paths of release 2.0, slow corner
+   :header-rows: 1
+
+   * - Path
+     - Setup slack (ns)
+     - Change in release 2.1
+   * - ``u_l1.head`` to ``u_l1.lbuf_read_address``, 27 stages, 24 of them logic
+     - +0.115
+     - Read address formed ahead of the start decision
+   * - ``fall_data`` to ``rise_data`` of ``u_trg_out`` (DDR half period)
+     - +0.145
+     - Repair to the new margins
+   * - A scan lockup latch into a tower register
+     - +0.257
+     - Repair to the new margins
+   * - ``u_lbuf.g_memory[0].u_sram.macro_enable`` to ``A_MEN`` of all three 512x32 macros
+     - +0.271
+     - A control register for each macro
+   * - ``fall_data`` to ``rise_data`` of ``u_rdo_out`` (DDR half period)
+     - +0.280
+     - Repair to the new margins
+   * - The merged derandomizer control registers to ``A_REN`` and ``A_WEN``
+     - +0.318 and +0.354
+     - A control register for each macro
+   * - L1 overflow count
+     - +0.364
+     - Repair to the new margins
+   * - Clock gate enables of the ``u_rdo_out`` holding bank
+     - +0.393
+     - ``GATE_FEED_MARGIN`` and the repair
+
+The address registers of the macros had about 0.94 ns and stay shared. Two RTL changes address the limiting classes:
+
+#. The control registers of each SRAM wrapper (``macro_enable``, ``macro_write`` and ``macro_read`` in ``ptt_sram_lbuf`` and ``ptt_sram_derand``) sit in a falling-edge ``always_ff`` of their own with a ``(* keep *)`` attribute. Synthesis had merged them with the equal registers of the macros beside them, so in release 2.0 one register drove the control pins of all the macros of a unit over half a period. Each macro now has its own copy, and ``flow/preplace.tcl`` places it in the fence under that macro's pins with the other registers of the macro. This adds 9 flops (5,380 registers against 5,371), where keeping every shared macro input register apart would have added 35. ``make macro-regs`` checks on the synthesized netlist that no flop drives control pins of two macros and that each control flop lies in its macro's wrapper. It also checks that every macro input comes from a flop launching on the falling edge. ``make macro-regs-bad`` shows it failing on a netlist with the copies merged again.
+#. ``ptt_l1`` forms ``lbuf_read_address`` as ``copy_start ? head_first : head_first + copy_index``. This is the value of release 2.0, since ``issue_index`` is 0 when ``copy_start`` is high, but the adder no longer waits for the start decision, which comes from the derandomizer room test.
+
+The flow repairs setup to a margin of 0.4 ns at the clock tree and at global routing (``SETUP_SLACK_MARGIN``, 0.2 in release 2.0) and to 0.3 ns in the ECO (0.05 in release 2.0). The repair then works on every path under the +0.25 ns goal, with room for the difference between the flow's estimate and sign-off's extraction.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs cells already placed near the logic it changes. ``flow/spare_cells.tcl``, sourced at the end of ``flow/preplace_release.tcl``, adds clusters of spare cells right after global placement, after the scan chains are stitched and the clock gates placed. Every standard-cell site must lie within 150 um of a cluster centre. The grid aims at 140 um, which leaves 10 um for the legalizer's moves and for the clusters moved off the macro row, and the script takes the grid with the fewest points over the standard-cell rows that meets this aim:
+
+.. list-table:: Spare-cell grid
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Grid rows
+     - 3
+     - With 2 rows the half pitch of 145.5 um exceeds 140 um
+   * - Row pitch
+     - 194.0 um
+     - 582.12 um / 3
+   * - Largest column pitch
+     - 201.9 um
+     - 2 x sqrt(140\ :sup:`2` - 97.0\ :sup:`2`) um
+   * - Columns
+     - 17
+     - 3,397.92 um / 201.9 um = 16.8, rounded up
+   * - Column pitch
+     - 199.9 um
+     - 3,397.92 um / 17
+   * - Clusters
+     - 45
+     - 51 grid points, less those whose part of the grid holds no standard-cell rows. Ten are moved off the macros, their halos and the SRAM-register fences to the nearest clear place within a pitch
+   * - Cells
+     - 900
+     - 20 a cluster, 13,880 um\ :sup:`2` in the trial placement
+
+Each cluster holds two reset flops (``sg13g2_dfrbp_1``) behind a clock gate (``sg13g2_slgcp_1``), one each of ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``mux2_1``, two ``sg13g2_inv_1``, one ``sg13g2_inv_8`` and one ``sg13g2_buf_8``, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The 27 tied-low inputs of a cluster are spread over the four low ties, so no tie drives more than the fanout limit of 8. The specification gives the cells, their names and connections (section Spare cells).
+
+The flops of a cluster are clocked from the cluster's gate, whose enable and test enable are tied low and whose clock pin joins the ``core_clk`` net that feeds most of the synthesized gates. The tree builder therefore makes it a sink like any other gate, the spare flops draw no clock power, and a metal-only change has a gated clock at hand by re-tying the gate's enable (design review, M2). The gate feed leaves the spare gates where the tree builder hung them, because their flops have no clock arrival. The spares are added after the scan chains are stitched, so no spare flop is a scan flop or on a chain. Timing sees the spare flops without a clock, because their gate's enable is a constant. This departs from the aim that timing sees a clock at every flop, and the clock report leaves the ``spare_*`` register clock pins out of its count for that reason.
+
+The logic cells and ties are marked dont_touch (odb's do-not-touch flag), which the resizer, the tree builder and the ECO respect, so no repair removes or resizes them. The flops and the spare clock gate are left free, because a dont_touch cell on a clock net stops the tree builder. The database also refuses to disconnect or delete a dont_touch cell, so a metal-only change must clear the flag first (integration notes, section Release 2.1).
+
+``make spare-check`` (``scripts/spare_check.tcl``) counts the clusters (40 to 60) and checks that each is complete: its cell list, the ties on every input, the dont_touch flags, the clocking through the cluster's gate, the flops off the scan chains, no spare cell inside a fence, and at most 8 loads on each tie. It then measures the largest distance from any site of any row to the nearest cluster centre against 150 um. ``make spare-check-bad`` removes the middle cluster and shows the check failing (192 um).
+
+Method
+~~~~~~
+
+Each change is first run as a trial, as for release 2.0: synthesis, placement with the spare cells and the clock tree with both gate-feed passes and their repairs. The trial tree is judged with ``make clock-report`` at every corner, ``make trial-paths`` (the worst paths of the trial database in both modes at the slow and fast corners, with the clock gate enables as a group of their own) and ``make trial-power``. The trial's worst paths give the reason for each RTL change (run record Release 2.1 trial). The full run to the routed chip and its sign-off with the release bars follow, and their figures are in the run record Release 2.1. ``make macro-regs`` and ``make spare-check`` run with the own checks and in CI, where the spare check reads the placed database. The floorplan keeps ``CORE_HEIGHT`` = 582.12 as in release 2.0.

@@ -15,11 +15,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 # later still, up to 2.58 ns at the slow corner.
 export GATE_MAX_SINKS = 16
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# Feed each clock gate from a branch buffer higher in the tree (flow/cts_gate_feed.tcl), keeping
-# its enable this much setup slack at the tree, against the 0.25 ns goal and the estimate's error
-export GATE_FEED_MARGIN = 0.35
-# A buf_16 branch buffer with up to 8 gates, and the load it adds to its feed net, slow corner
-export GATE_FEED_BUFFER_DELAY = 0.25
+# Rebuild the gate branch of the core_clk tree (flow/cts_gate_feed.tcl). After the first repair,
+# a gate whose enable is left with less setup slack than this at the tree gets its clock back a
+# stage later, against the 0.25 ns goal and the estimate's error.
+export GATE_FEED_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.03
 # Repair setup at the tree and at global routing to the 0.25 ns goal plus the estimate's error
 # against sign-off's extraction

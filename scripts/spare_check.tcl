@@ -147,6 +147,27 @@ proc on_clock_tree {net} {
   return 0
 }
 
+# Nets below a clock gate's output, through the buffers the tree builder put there
+proc gated_nets {iterm} {
+  set nets {}
+  set pending [list [$iterm getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net == "NULL"} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 proc net_name {iterm} {
   set net [$iterm getNet]
   return [expr {$net == "NULL" ? "" : [$net getName]}]
@@ -204,7 +225,7 @@ foreach index [lsort -integer [dict keys $clusters]] {
   # Check the gate: enable and test enable tied low, clock on the tree, free for the tree builder
   set gated ""
   if {$gate != ""} {
-    set gated [net_name [$gate findITerm GCLK]]
+    set gated [gated_nets [$gate findITerm GCLK]]
     foreach pin {GATE SCE} {
       if {[net_name [$gate findITerm $pin]] ni $lows} {
         lappend problems "[$gate getName]/$pin not tied low"
@@ -227,7 +248,7 @@ foreach index [lsort -integer [dict keys $clusters]] {
     if {[string match sg13g2_sdf* [[$flop getMaster] getName]]} {
       lappend problems "$name is a scan flop"
     }
-    if {$gated == "" || [net_name [$flop findITerm CLK]] != $gated} {
+    if {[net_name [$flop findITerm CLK]] ni $gated} {
       lappend problems "$name/CLK not on the cluster's gate"
     }
     if {[net_name [$flop findITerm D]] ni $lows} {
