@@ -672,9 +672,8 @@ Clock tree
 In release 2.0 the tree builder took the clock pin of each clock gate for a leaf and hung the gate's own tree below it. The gated registers therefore came about 0.15 ns after the free ones, and the rising-edge skew of ``core_clk`` reached 0.487 ns at the slow corner. The builder also balanced the free register tree against the deeper gate branches with buffers of a single load, which delayed the falling-edge registers as well. ``flow/cts_gate_feed.tcl``, sourced from ``flow/post_cts.tcl`` once the tree is built and its nets over 8 loads are split, reworks the ``core_clk`` tree in these steps:
 
 #. Each buffer below the first stage that drives a single buffer is bypassed, where the net above it has room for one more load (two buffers in the trial).
-#. A free rising-edge register that hangs on a net which also drives buffers comes a stage early. Where it is more than 0.1 ns ahead of the free registers' mean arrival, it gets a buffer of its own.
-#. The gate branch is built again. Every clock gate is taken off the builder's branch, which then goes with its dummy loads, and the gates are clustered by place under new ``sg13g2_buf_16`` buffers, 8 gates a buffer, those buffers again 8 a buffer, and the top buffer sits by the root's driver on the root net (1, 6 and 46 buffers in the trial, against five levels of four gates a driver from the builder). No clock net then exceeds the Liberty fanout limit of 8, so the flow's later net split never puts a buffer ahead of the registers.
-#. The buffers directly above the gates are sized down, a step a round for up to three rounds, while their gates' registers arrive more than 0.05 ns before the free registers' mean.
+#. Every free rising-edge register gets a ``sg13g2_buf_4`` between it and its net, one buffer for the free registers of each net. On the first routed run of release 2.1 the free tree ran about 0.2 ns faster on the extracted chip than its estimate at the tree, while the gated branches, whose delay is mostly the gate's own, ran only 0.02 ns faster. The free registers there came 0.31 ns before the gated ones, and the rising-edge skew read 0.693 ns, over the 0.6 ns limit. The falling-edge registers, behind their inverters, keep the faster tree.
+#. The gate branch is built again. Every clock gate is taken off the builder's branch, which then goes with its dummy loads, and the gates are clustered by place under new ``sg13g2_buf_16`` buffers, 8 gates a buffer, those buffers again 8 a buffer, and the top buffer sits by the root's driver on the root net (1, 6 and 46 buffers, against five levels of four gates a driver from the builder). No clock net then exceeds the Liberty fanout limit of 8, so the flow's later net split never puts a buffer ahead of the registers.
 #. After the first timing repair, a gate whose enable is left with less than 0.3 ns of setup slack at the tree (``GATE_FEED_MARGIN``, against the +0.25 ns goal and the estimate's error) gets its clock back through one more buffer, and timing is repaired again. This is how no gate advances further than its enable's slack allows.
 
 The falling-edge registers are not delayed and get no buffer ahead of them. ``bc_clk`` is then balanced to the rising-edge mean of ``core_clk`` by ``flow/cts_balance.tcl``, as in release 2.0.

@@ -1,16 +1,18 @@
 Release 2.1 trial: netlist, spare cells and balanced clock tree
 ===============================================================
 
-Release 2.1's trial tree passes every limit of the clock report and meets the power goal, and it misses the targets for skew, insertion and hold buffers. The rebuilt gate branch brings the rising-edge skew of ``core_clk`` at the slow corner from 0.489 ns on release 2.0's tree to 0.409 ns in the flow's estimate. The clock report reads 0.504 ns against the 0.25 ns target. After repair the flow's estimate gives +0.183 ns of setup slack for ``core_clk``, short of the +0.25 ns goal, and the trial's worst-path sessions find one path into a link FIFO register at -0.250 ns. The power estimate is 41.10 mW against the 42.5 mW goal. The chip goes on to routing, and the routed run decides.
+Release 2.1's chosen tree is the rebuilt gate branch with a buffer stage ahead of the free rising-edge registers of ``core_clk``. In the flow's estimate at the tree (``build/flow23``) it brings the rising-edge skew at the slow corner from 0.489 ns on release 2.0's tree to 0.406 ns, and it gives ``core_clk`` +0.300 ns of setup slack after repair. The own checks, the worst paths and the power estimate were taken on the trial database of the rebuilt branch alone (``build/flow22``) and were not repeated on the chosen tree before routing. On that database every limit of the clock report passed, the skew of 0.504 ns and the insertion of 3.438 ns missed their targets, the worst-path sessions found one path into a link FIFO register at -0.250 ns, and the power estimate was 41.10 mW against the 42.5 mW goal. The chip was routed with both trees, and the routed figures decide (run record Release 2.1).
 
-The trial takes release 2.1's netlist through placement and the clock tree and judges it at the clock tree, before routing. The netlist has 5,380 registers, a set of control registers for each SRAM macro and the L1 queue's read address formed ahead of the start decision (implementation plan, section Margin recovery and spare cells). The placement holds the 45 spare-cell clusters, and the clock tree has the gate branch rebuilt by ``flow/cts_gate_feed.tcl``. The run was ``make cts`` with ``BUILD=build/flow22``, and its shift-mode hold repair is logged in ``4_2_shift_hold.log``. Its database ``4_cts.odb`` was copied to ``build/trial21_4_cts.odb`` (sha256 ``ccfcfcd0923587846b209fd8c2b3643be762a21521ee130bed23c5144cee0aa4``). The own checks, ``make trial-paths`` and ``make trial-power`` read that copy.
+The trial takes release 2.1's netlist through placement and the clock tree and judges it at the clock tree, before routing. The netlist has 5,380 registers, a set of control registers for each SRAM macro and the L1 queue's read address formed ahead of the start decision (implementation plan, section Margin recovery and spare cells). The placement holds the 45 spare-cell clusters, and the clock tree has the gate branch rebuilt by ``flow/cts_gate_feed.tcl``. The trial run was ``make cts`` with ``BUILD=build/flow22``, and its shift-mode hold repair is logged in ``4_2_shift_hold.log``. Its database ``4_cts.odb``, with the rebuilt branch alone (attempt 8 below), was copied to ``build/trial21_4_cts.odb`` (sha256 ``ccfcfcd0923587846b209fd8c2b3643be762a21521ee130bed23c5144cee0aa4``). The own checks, ``make trial-paths`` and ``make trial-power`` read that copy. The chosen tree (attempt 9) came from running the tree stage again with the current script in ``build/flow23``, from ``build/flow22``'s placement. Its figures are from ``build/flow23``'s ``4_1_cts.log`` and ``4_2_shift_hold.log``.
 
 Clock tree
 ----------
 
-``flow/post_cts.tcl`` sources ``flow/cts_gate_feed.tcl`` twice. The first pass bypasses the buffers below the first stage that drive a single buffer (2 in the trial). Free rising-edge registers that hang on a net which also drives buffers, and arrive more than 0.1 ns before the free registers' mean, get a ``sg13g2_buf_16`` ahead of them, one a net (5 buffers). It then takes every clock gate off the tree builder's branch, removes that branch with its dummy loads (123 buffers), and builds it again as a fanout-8 tree of ``sg13g2_buf_16`` with 1, 6 and 46 buffers. The top buffer sits by the root's driver on the root net. The 46 buffers directly above the gates are sized down a step a round while their gates' registers arrive more than 0.05 ns before the free registers' mean, 7, 6 and 2 of them in three rounds. The second pass runs after the first repair and gives a gate whose enable has less than 0.3 ns of setup slack (``GATE_FEED_MARGIN``) its clock one buffer later. No gate needed it in the trial.
+``flow/post_cts.tcl`` sources ``flow/cts_gate_feed.tcl`` twice. The first pass bypasses the buffers below the first stage that drive a single buffer (2 in ``build/flow23``). It then puts a ``sg13g2_buf_4`` between each net of the tree and the free rising-edge registers on it, one buffer a net, whether the net is a leaf or also drives buffers (211 buffers in ``build/flow23``). The falling-edge registers behind their inverters are not delayed. Next it takes every clock gate off the tree builder's branch, removes that branch with its dummy loads (123 buffers), and builds it again as a fanout-8 tree of ``sg13g2_buf_16`` with 1, 6 and 46 buffers, the top buffer by the root's driver on the root net. The second pass runs after the first repair and gives a gate whose enable has less than 0.3 ns of setup slack (``GATE_FEED_MARGIN``) its clock one buffer later. No gate needed it in ``build/flow22`` or ``build/flow23``. The script has no sizing loop.
 
-Eight arrangements were tried. Attempts 1, 2, 5, 6 and 7 were trials of separate scripts on saved snapshots of the built tree (``4_1_cts_built.odb``), before any repair. Attempts 3, 4 and 8 were flow runs. The figures are ``core_clk`` at the slow corner in the flow's estimate.
+The ``sg13g2_buf_4`` stage was added after routed run 1 (``build/flow22``, run record Release 2.1). On its extracted chip the free rising-edge registers arrived at 1.485 to 1.732 ns and the gated ones at 1.801 to 2.179 ns at the slow corner, a skew of 0.693 ns over the 0.6 ns limit. The free tree ran about 0.2 ns faster than its estimate at the tree. Attempt 8 ran the earlier script, which put a ``sg13g2_buf_16`` ahead of the early free registers on 5 nets only and sized the buffers above the gates down in three rounds (7, 6 and 2 buffers, ``build/flow22``'s ``4_1_cts.log``).
+
+Nine arrangements were tried. Attempts 1, 2, 5, 6 and 7 were trials of separate scripts on saved snapshots of the built tree (``4_1_cts_built.odb``), before any repair. Attempts 3, 4, 8 and 9 were flow runs. The figures are ``core_clk`` at the slow corner in the flow's estimate.
 
 .. list-table:: Trial trees of release 2.1
    :header-rows: 1
@@ -77,7 +79,14 @@ Eight arrangements were tried. Attempts 1, 2, 5, 6 and 7 were trials of separate
      - 0.598 built, 0.413 fed, 0.409 repaired
      - 1.937 / 1.820
      - 3.408
-     - Yes
+     - No, routed in run 1 and replaced: its extracted skew was 0.693 ns (run record Release 2.1)
+   * - 9
+     - As 8 with a ``sg13g2_buf_4`` ahead of the free rising-edge registers of every net (211 buffers), no sizing
+     - ``build/flow23``, tree stage again from ``build/flow22``'s placement
+     - 0.598 built, 0.414 fed, 0.406 repaired
+     - 1.921 / 1.984
+     - 3.292
+     - Yes, routed in run 2
 
 The flow runs also differ in their repairs:
 
@@ -104,15 +113,20 @@ The flow runs also differ in their repairs:
      - 489
      - +0.183
      - +0.398
+   * - 9
+     - 223 + 0
+     - 424
+     - +0.300
+     - +0.391
 
 The branch-buffer feeds of attempts 1 to 4 loaded the nets they hung on, which ran about 0.06 to 0.1 ns later once they carried the branch buffers. In attempt 2 the feed nets at level 2 already had 4 loads, lacked room and overflowed. With the spares placed (attempt 4) a feed net had room for 3 to 6 branch buffers, so 30 to 52 gates a net overflowed to the net below. Attempt 5 found no gate to lift, because the driver of every gate already had 4 loads and the net above it 6 buffers. For 364 of the 367 gates all 4 loads were gates. In attempt 6 the weak ``sg13g2_slgcp_1`` could not drive the leaves. In attempt 7 the nets above were loaded by the moved buffers and the falling-edge registers came later. The first try of attempt 8 left the old top buffer and 29 dummy loads on the root net, which slowed the whole tree by 0.06 ns. They are now removed with the old branch.
 
-The targets stop at the gate and the width of the core. ``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable, and it is weak. A gate with the two buffer levels below it takes about 0.5 ns, while the free tree needs about 1.3 ns to spread across the 3.4 mm core. The gated registers therefore still come 0.117 ns after the free ones on average. The 1,191 free rising-edge registers alone spread over 0.352 ns after repair (1.715 to 2.067 ns), more than the 0.25 ns skew target before any gate is counted. The falling-edge registers come through the ``core_clk`` pad's slower falling edge, 1.289 ns after the rising-edge ones on average in the clock report, and the latest of them sets the insertion.
+The targets stop at the gate and the width of the core. ``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable, and it is weak. A gate with the two buffer levels below it takes about 0.5 ns, while the free tree needs about 1.3 ns to spread across the 3.4 mm core. Without the ``sg13g2_buf_4`` stage the gated registers came 0.117 ns after the free ones on average at the tree (``build/flow22``). With it they come 0.063 ns before them in the estimate, 1.921 against 1.984 ns (``build/flow23``), which allows for the free tree's faster delay on the extracted chip. The 1,191 free rising-edge registers alone spread over 0.303 ns after repair (1.796 to 2.099 ns, ``build/flow23``), more than the 0.25 ns skew target before any gate is counted. The falling-edge registers come through the ``core_clk`` pad's slower falling edge, 1.289 ns after the rising-edge ones on average in the clock report on the ``build/flow22`` trial database, and the latest of them sets the insertion.
 
 Chosen tree
 ~~~~~~~~~~~
 
-The figures below are the ``cts_repaired`` lines of ``build/flow22/logs/ihp-sg13g2/ptt_chip/base/4_1_cts.log``, after both repairs. ``core_clk`` has 4,606 registers on the rising edge, 274 on the falling edge and 6 SRAM macros.
+The figures below are the ``cts_repaired`` lines of ``build/flow23/logs/ihp-sg13g2/ptt_chip/base/4_1_cts.log``, after both repairs. ``core_clk`` has 4,606 registers on the rising edge, 274 on the falling edge and 6 SRAM macros.
 
 .. list-table:: Clock arrival at the sinks after repair, flow's estimate
    :header-rows: 1
@@ -125,27 +139,27 @@ The figures below are the ``cts_repaired`` lines of ``build/flow22/logs/ihp-sg13
      - Skew, fast (ns)
    * - ``core_clk`` rising-edge registers
      - 4,606
-     - 1.715 to 2.125
-     - 0.409
-     - 0.769 to 1.134
-     - 0.365
+     - 1.718 to 2.125
+     - 0.406
+     - 0.749 to 1.098
+     - 0.349
    * - ``core_clk`` SRAM macros
      - 6
-     - 1.772 to 1.909
+     - 1.817 to 2.060
      - 
-     - 0.860 to 1.022
+     - 0.913 to 1.079
      - 
    * - ``core_clk`` falling-edge registers
      - 274
-     - 3.046 to 3.408
+     - 3.036 to 3.292
      - 
-     - 1.790 to 2.101
+     - 1.784 to 2.020
      - 
    * - ``bc_clk``
      - 12
-     - 1.909 to 1.940
+     - 2.051 to 2.082
      - 0.031
-     - 0.838 to 0.867
+     - 0.898 to 0.927
      - 0.030
    * - ``lnk_clk0``
      - 132
@@ -176,68 +190,71 @@ The same log gives the feed, the repairs and the timing at the tree:
 
 .. code-block:: text
 
+   cts: 211 buffers put ahead of the free rising-edge registers
    cts: gate branch rebuilt with 1 / 6 / 46 buffers, 123 old buffers removed
-   cts: bc_clk delayed by 8 buffers, its mean insertion -0.008 ns from core_clk's at the slow corner, -0.078 ns at the fast
-   cts: 162 hold buffers inserted
+   cts: bc_clk delayed by 9 buffers, its mean insertion +0.090 ns from core_clk's at the slow corner, -0.038 ns at the fast
+   cts: 223 hold buffers inserted
    cts: 0 gates given a later clock for their enables
-   cts: gated registers at 1.757 to 2.125 ns, mean 1.937 ns, against 1.820 ns for the free ones, slow corner
-   cts_repaired: clock core_clk  setup WNS  0.183 ns TNS     0.000 ns (0 failing), hold worst  0.149 ns slow,  0.030 ns fast
-   cts_repaired: SRAM inputs setup worst 0.519 ns slow, at u_core.u_derand.g_memory[0].u_sram.u_macro/A_WEN
+   cts: gated registers at 1.718 to 2.125 ns, mean 1.921 ns, against 1.984 ns for the free ones, slow corner
+   cts_repaired: clock core_clk  setup WNS  0.300 ns TNS     0.000 ns (0 failing), hold worst  0.247 ns slow,  0.030 ns fast
+   cts_repaired: SRAM inputs setup worst 0.716 ns slow, at u_core.u_lbuf.g_memory[0].u_sram.u_macro/A_WEN
    cts_repaired: 367 clock gates, 3505 gated registers
-   cts_repaired: clock gate enables setup worst 0.398 ns slow, at clock_gate_split_12/GATE
-   cts_repaired: clock gate enables hold worst 0.331 ns fast, at u_core.u_deskew.g_pad[42].u_setting.u_gate_b.u_gate/GATE
+   cts_repaired: clock gate enables setup worst 0.391 ns slow, at clock_gate_split_9/GATE
+   cts_repaired: clock gate enables hold worst 0.296 ns fast, at u_core.u_tower.g_enable[5].u_enable.u_gate_c.u_gate/GATE
 
-The shift-mode hold repair (``4_2_shift_hold.log``) then inserted 489 hold buffers and left the shift mode's worst hold slack at +0.100 ns.
+The shift-mode hold repair (``build/flow23``'s ``4_2_shift_hold.log``) then inserted 424 hold buffers and left the shift mode's worst hold slack at +0.100 ns.
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 2.0's column is its tree at the same stage, from the CTS log of its staged build and the run record Release 2.0 trial (section Clock tree). Both are the flow's estimates at the slow corner unless a row says otherwise.
+Release 2.0's column is its tree at the same stage, from the CTS log of its staged build and the run record Release 2.0 trial (section Clock tree). Release 2.1's column is the chosen tree, from ``build/flow23``'s ``4_1_cts.log`` and ``4_2_shift_hold.log``. Both are the flow's estimates at the slow corner unless a row says otherwise.
 
 .. list-table:: ``core_clk`` at the clock tree
    :header-rows: 1
 
    * - Item
      - Release 2.0 tree
-     - Release 2.1 trial tree
+     - Release 2.1 chosen tree (``build/flow23``)
    * - Clock gates, gated registers
      - 322, 3,416
      - 367 (45 of them spare), 3,505
    * - Rising-edge registers (ns)
      - 1.689 to 2.178
-     - 1.715 to 2.125
+     - 1.718 to 2.125
    * - Rising-edge skew (ns)
      - 0.489
-     - 0.409
+     - 0.406
    * - Rising-edge skew, fast corner (ns)
      - 0.269
-     - 0.365
+     - 0.349
    * - Gated / free registers, mean (ns)
      - 2.051 / 1.902
-     - 1.937 / 1.820
+     - 1.921 / 1.984
    * - Falling-edge registers (ns)
      - 3.129 to 3.424
-     - 3.046 to 3.408
+     - 3.036 to 3.292
    * - Hold buffers at the tree, func mode
      - 55
-     - 162
+     - 223
    * - Hold buffers, shift-mode repair
      - 343
-     - 489
+     - 424
    * - Setup WNS after repair (ns)
      - +0.101
-     - +0.183
+     - +0.300
    * - Hold worst, slow / fast (ns)
      - +0.153 / +0.030
-     - +0.149 / +0.030
+     - +0.247 / +0.030
    * - Worst gate enable, setup at slow / hold at fast (ns)
      - +0.503 / +0.317
-     - +0.398 / +0.331
+     - +0.391 / +0.296
 
-The skew falls by 0.08 ns at the slow corner and rises by 0.10 ns at the fast one. The gated registers now come 0.117 ns after the free ones, against 0.149 ns in release 2.0, and the latest falling-edge register is 0.016 ns earlier. The gates see the clock earlier, so the worst enable has 0.105 ns less setup slack. The repair at the tree inserts about three times as many hold buffers.
+The skew falls by 0.083 ns at the slow corner and rises by 0.080 ns at the fast one. The gated registers now come 0.063 ns before the free ones, where in release 2.0 they came 0.149 ns after them, and the latest falling-edge register is 0.132 ns earlier. The gates see the clock earlier, so the worst enable has 0.112 ns less setup slack. The repair at the tree inserts about four times as many hold buffers, and the shift-mode repair 81 more.
 
 Worst paths on the trial tree
 -----------------------------
+
+The worst paths, the own checks and the power estimate below were measured on the ``build/flow22`` trial database, the rebuilt branch alone (attempt 8). They were not repeated on ``build/flow23``'s tree before routing, and the routed run's checks are in run record Release 2.1.
 
 ``make trial-paths`` ran on ``build/trial21_4_cts.odb`` with the tables in ``build/trial_paths21/worst_paths_tables.rst`` and the log in ``build/trial_paths21.log``. It is the worst-path record on the trial tree after balancing. Its four sessions, one per mode and corner, each load one corner with the flow's fitted wire model (``flow/route_rc.tcl``). The flow reports its own figures from a session with both corners loaded, and it took them before the shift-mode hold repair. The two can read differently, and on this database they do:
 
@@ -245,7 +262,7 @@ Worst paths on the trial tree
    :header-rows: 1
 
    * - Item
-     - Flow at the tree (``4_1_cts.log``)
+     - Flow at the tree (``build/flow22``'s ``4_1_cts.log``)
      - ``make trial-paths``
    * - Worst setup, slow corner (ns)
      - +0.183 (``core_clk``)
@@ -287,7 +304,7 @@ The two RTL changes cite release 2.0's worst-path record (Worst timing paths of 
 
    * - Path
      - Release 2.0, signed off (ns)
-     - Trial (ns)
+     - Trial, ``build/flow22`` (ns)
    * - ``A_MEN`` of ``u_lbuf.g_memory[2]``
      - +0.271
      - +1.490
@@ -301,7 +318,7 @@ The two RTL changes cite release 2.0's worst-path record (Worst timing paths of 
      - +0.115
      - +0.497
 
-Each macro now has its own control registers, and the SRAM control inputs have +0.519 ns at the worst, at ``A_WEN`` of ``u_derand.g_memory[0]`` (``SRAM inputs setup worst`` in the CTS log, and the trial tables' macro inputs). The L1 read address is no longer among the classes listed. Its focus group has +0.497 ns, and its worst path now starts at ``u_lbuf.bc_count[0]`` with 33 stages, 27 of them logic, where release 2.0's started at ``u_l1.head[0]``. The trial figures are estimates before routing, and release 2.0's are signed-off routed figures.
+Each macro now has its own control registers, and the SRAM control inputs have +0.519 ns at the worst, at ``A_WEN`` of ``u_derand.g_memory[0]`` (``SRAM inputs setup worst`` in ``build/flow22``'s CTS log, and the trial tables' macro inputs). The L1 read address is no longer among the classes listed. Its focus group has +0.497 ns, and its worst path now starts at ``u_lbuf.bc_count[0]`` with 33 stages, 27 of them logic, where release 2.0's started at ``u_l1.head[0]``. The trial figures are estimates before routing, and release 2.0's are signed-off routed figures.
 
 Hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +350,7 @@ The worst ``func`` hold class is ``u_ctl.nibble`` to ``u_ctl.downlink`` at +0.06
 Own checks
 ----------
 
-``make clock-report`` ran at every corner in both modes on the trial database (``build/checks_trial21/clock_report``). With no SPEF it estimates the wires from placement with the platform's ``setRC.tcl``, not with the flow's fitted model, so its figures differ from the CTS log's. Every limit passed at every corner and mode. At the slow corner in ``func`` mode two targets were missed and one was met:
+The checks below read the ``build/flow22`` trial database. ``make clock-report`` ran at every corner in both modes on it (``build/checks_trial21/clock_report``). With no SPEF it estimates the wires from placement with the platform's ``setRC.tcl``, not with the flow's fitted model, so its figures differ from the CTS log's. Every limit passed at every corner and mode. At the slow corner in ``func`` mode two targets were missed and one was met:
 
 .. code-block:: text
 
@@ -379,7 +396,7 @@ Sign-off's RTL checks (``signoff --only lock,design,bench,coverage``, ``build/so
 Power estimate
 --------------
 
-``make trial-power`` ran the workload through sign-off's power check on the trial database. As in release 2.0, the check wrote the toggle rates and then stopped, since extraction finds no routed net, and ``scripts/placed_power.tcl`` computed the power with those rates and the flow's fitted wire model. The estimate is 41.10 mW against the 42.5 mW goal (``build/trial_power21``). Release 2.0's column is its trial estimate (run record Release 2.0 trial, section Power estimate), which signed off at 41.44 mW routed.
+``make trial-power`` ran the workload through sign-off's power check on the ``build/flow22`` trial database, and it was not repeated on ``build/flow23``'s tree. As in release 2.0, the check wrote the toggle rates and then stopped, since extraction finds no routed net, and ``scripts/placed_power.tcl`` computed the power with those rates and the flow's fitted wire model. The estimate is 41.10 mW against the 42.5 mW goal (``build/trial_power21``). Release 2.0's column is its trial estimate (run record Release 2.0 trial, section Power estimate), which signed off at 41.44 mW routed.
 
 .. list-table::
    :header-rows: 1
@@ -451,39 +468,41 @@ Decision
    * - Setup slack, ``func``, slow corner (ns)
      - +0.115
      - at least +0.25 (goal)
-     - +0.183 and -0.250
-     - CTS log and ``make trial-paths``
+     - +0.300; +0.183 and -0.250
+     - CTS log of ``build/flow23``; CTS log of ``build/flow22`` and ``make trial-paths``
    * - Power (mW)
      - 41.44
      - at most 42.5 (goal)
      - 41.10
-     - ``make trial-power``
+     - ``make trial-power``, ``build/flow22``
    * - Rising-edge ``core_clk`` skew, slow corner (ns)
      - 0.487
      - at most 0.25 (target)
      - 0.504
-     - ``make clock-report``
+     - ``make clock-report``, ``build/flow22``
    * - ``core_clk`` insertion, slow corner (ns)
      - 3.286
      - at most 3.15 (target)
      - 3.438
-     - ``make clock-report``
+     - ``make clock-report``, ``build/flow22``
    * - ``bc_clk`` from the rising-edge mean of ``core_clk`` (ns)
      - +0.027
      - within 0.1 (target)
      - -0.042
-     - ``make clock-report``
+     - ``make clock-report``, ``build/flow22``
    * - Hold buffers and delay cells
      - 1.07%
      - at most 0.5% (target)
      - 1.60%
-     - ``make hold-share``
+     - ``make hold-share``, ``build/flow22``
 
-The chip is routed although the skew, insertion and hold-share targets are missed at the trial. The record above shows why they cannot be met with this gate and this core width. The weak ``sg13g2_slgcp_1`` with its two buffer levels takes about 0.5 ns, against about 1.3 ns for the free tree to spread across the 3.4 mm core, and the free registers alone span 0.352 ns. Eight trees were tried, and three different arrangements were carried to figures. These were feeding the gates from branch buffers (attempts 1 to 4), moving gates or leaf buffers within the builder's tree (5 to 7) and rebuilding the gate branch (8). Of the two flow runs on the placement with spares, the rebuilt branch gave the lower skew, 0.409 against 0.520 ns.
+The skew, insertion and hold-share targets were missed on the trial database. The record above shows why the skew target cannot be met with this gate and this core width. The weak ``sg13g2_slgcp_1`` with its two buffer levels takes about 0.5 ns, against about 1.3 ns for the free tree to spread across the 3.4 mm core, and the free registers alone span 0.303 ns on ``build/flow23``. Nine trees were tried. They fed the gates from branch buffers (attempts 1 to 4), moved gates or leaf buffers within the builder's tree (5 to 7), rebuilt the gate branch (8) and, as well, delayed the free rising-edge registers by a stage (9). On the placement with spares the rebuilt branch gave 0.409 ns against 0.520 ns for the branch-buffer feed (``build/flow22``), and with the delay stage 0.406 ns (``build/flow23``).
 
-The power goal is met in the trial estimate. The setup goal is not met at the trial. The flow's estimate gives +0.183 ns, and the trial sessions read one path at -0.250 ns through two delay cells which, by their numbers, come from the shift-mode repair. The flow repairs setup again at global routing to a margin of 0.4 ns and in the ECO to 0.3 ns (implementation plan, section Margin recovery and spare cells). The routed run and its sign-off decide the setup goal and every target.
+The power goal is met in the trial estimate on ``build/flow22``. At the tree the flow's estimate gives +0.300 ns of setup slack on ``build/flow23`` and +0.183 ns on ``build/flow22``, where the trial sessions read one path at -0.250 ns through two delay cells which, by their numbers, come from the shift-mode repair. The flow repairs setup again at global routing to a margin of 0.4 ns and in the ECO to 0.3 ns (implementation plan, section Margin recovery and spare cells).
+
+The chip was routed twice (run record Release 2.1). Run 1 (``build/flow22``) had the rebuilt branch alone, and its extracted skew of 0.693 ns was over the 0.6 ns limit. Run 2 (``build/flow23``) has the chosen tree. The routed figures and their sign-off decide the goals and every target (run record Release 2.1).
 
 Not run or not checked
 ----------------------
 
-The clock report estimates the wires with the platform's RC, not the flow's fitted model, so its rising-edge skew and latest falling-edge arrival read 0.095 ns and 0.030 ns above the CTS log's. The snapshot trials 1, 2, 5, 6 and 7 ran on snapshots of the built tree before any repair, and their figures were not taken after repair. Attempt 4's log was replaced by the final run in ``build/flow22`` and could not be read again. The 489 shift-mode hold buffers were not analysed by scan chain or by path class, and the flow reports no ``func`` timing after the shift-mode repair. That the delay cells on the negative path come from the shift-mode repair rests on their instance numbers only. No paths were taken at the typical corner, and the trial's worst paths were not compared with a routed database.
+The clock report estimates the wires with the platform's RC, not the flow's fitted model, so on ``build/flow22`` its rising-edge skew and latest falling-edge arrival read 0.095 ns and 0.030 ns above the CTS log's. The snapshot trials 1, 2, 5, 6 and 7 ran on snapshots of the built tree before any repair, and their figures were not taken after repair. Attempt 4's log was replaced by the final run in ``build/flow22`` and could not be read again. The 489 shift-mode hold buffers of ``build/flow22`` were not analysed by scan chain or by path class, and the flow reports no ``func`` timing after the shift-mode repair. That the delay cells on the negative path come from the shift-mode repair rests on their instance numbers only. No paths were taken at the typical corner, and the trial's worst paths were not compared with a routed database. The own checks, worst paths and power estimate were not repeated on ``build/flow23``'s tree before routing.

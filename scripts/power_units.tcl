@@ -28,32 +28,6 @@ foreach pin [get_pins -hierarchical * -filter {direction == output}] {
   if {[llength [get_property $pin clocks]]} { puts $out "GROUP clock [plain [get_full_name [$pin instance]]]" }
 }
 
-# Count a clock gate held shut, and the buffers below it, in the clock network too
-# A spare cluster's gate has its enable tied low, so no clock leaves it, but sign-off's power
-# report still takes the gate and its tree for clock cells.
-foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
-  if {[llength [get_property [get_pins [get_full_name $gate]/CLK] clocks]] == 0
-      || [llength [get_property [get_pins [get_full_name $gate]/GCLK] clocks]] > 0} {
-    continue
-  }
-  puts $out "GROUP clock [plain [get_full_name $gate]]"
-  set nets [list [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net == "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        puts $out "GROUP clock [plain [$inst getName]]"
-        lappend nets [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-}
-
 # List each register's clock and edge
 # Take the clock from the clock pin, since all_registers -clock ignores the case analysis on test_mode and gives bc_clk to every register.
 puts "power_units: register clocks"

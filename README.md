@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants`, the proofs and their bad-input cases (`make proofs proofs-bad`), the flow from synthesis through placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its bad-input case, `signoff run --early` on the placed database, and the check of the triplicated registers on the synthesized netlist with its bad-input cases.
+It runs `signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants`, the proofs and their bad-input cases (`make proofs proofs-bad`), the flow from synthesis through placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its bad-input case, `signoff run --early` on the placed database, the checks of the triplicated registers and of the SRAM control registers on the synthesized netlist, and the spare-cell check on the placed database, each with its bad-input cases.
 
 | Target | What it does |
 |---|---|
@@ -70,7 +70,9 @@ It runs `signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mut
 | `make signoff` | Every stage to the sealed GDS, `signoff run signoff/ptt_chip.toml`, the own checks and the power breakdown; fails when any of them fails (`SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make proofs`, `make proofs-bad` | The proofs of the triplicated register (`tmr-proof`), the per-BC deskew lane against release 1.1's (`lane-proof`) and the parity count (`parity-proof`), and each failing on a bad variant |
 | `make tmr-check`, `make tmr-check-bad` | Three flops a bit on three gated clocks in every triplicated register of the synthesized netlist, and the check failing on merged and shared-gate copies |
-| `make trial-power` | Power estimate of the clock-tree database by unit and group, before routing |
+| `make macro-regs`, `make macro-regs-bad` | Each SRAM macro's control pins driven by its own falling-edge registers in its own wrapper, on the synthesized netlist, and the check failing on merged copies |
+| `make spare-check`, `make spare-check-bad` | The spare-cell clusters complete and one within 150 um of every standard-cell site, and the check failing with a cluster removed |
+| `make trial-power`, `make trial-paths` | Power estimate and worst-path record of the clock-tree database, before routing |
 | `make power-breakdown` | Sign-off's power split by group and unit (`make power-breakdown-bad` shows it failing on bad input) |
 | `make flow-timing` | Setup and hold of the final database in each mode and corner, one corner per session at its own RC (run by `make eco`) |
 | `make views`, `make views-check` | The hand-off views in `build/flow/views` and their read-back (`make views-check-bad` shows it failing on bad input); `make pinout` writes doc/pinout.csv |
