@@ -177,7 +177,7 @@ The findings below concern the balanced clock tree, the setup margin and the spa
    * - M1
      - Balancing the gates takes back setup that release 2.0's record counts as slack. In release 2.0 the gated registers and their gates see the clock about 0.15 ns late, and the paths into them and the gate enables count that delay as setup slack. Moved up the tree, they lose it, so release 2.0's worst paths understate what limits release 2.1.
      - serious
-     - A gate is moved no earlier than its enable's setup slack less 0.35 ns allows (``GATE_FEED_MARGIN``), and a second pass after the first repair moves the gates still late. The flow repairs setup to 0.4 ns at the clock tree and global routing and to 0.3 ns in the ECO. The RTL changes go at the causes that the worst paths show: a set of control registers for each latency-buffer and derandomizer macro, and the L1 read address formed ahead of the start decision.
+     - After the first repair, a gate whose enable is left with less than 0.3 ns of setup slack at the tree gets its clock back a buffer later (``GATE_FEED_MARGIN``). None needed it in the routed run. The flow repairs setup to 0.4 ns at the clock tree and global routing and to 0.3 ns in the ECO. The RTL changes go at the causes that the worst paths show: a set of control registers for each latency-buffer and derandomizer macro, and the L1 read address formed ahead of the start decision.
      - The worst-path record of release 2.0 and the trial worst-path record after balancing (``make worst-paths``, ``make trial-paths``), and the flow's clock gate enable report (``report_clock_gates``) after the clock-tree repair and in the final report. Each RTL change cites the trial record
    * - M2
      - Spare flops with tied-low clocks are unclocked registers. Timing would report them without a clock, and a metal-only change would have no clock at hand for a new register.
@@ -192,5 +192,5 @@ The findings below concern the balanced clock tree, the setup margin and the spa
    * - M4
      - The tree builder's own balancing cannot reach 0.25 ns. It hangs each gate's tree below the gate, which left the gated registers about 0.15 ns late and 0.487 ns of rising-edge skew in release 2.0, and it balances the free registers against the deeper gate branches with buffers of a single load.
      - minor
-     - The gate branch is built again after the tree, three levels of buffers with at most 8 loads each, so that no later split adds a buffer ahead of the registers, and the falling-edge insertion is measured after each change.
+     - The gate branch is built again after the tree, three levels of buffers with at most 8 loads each, so that no later split adds a buffer ahead of the registers, and every free rising-edge register gets one buffer stage, since the extracted free tree runs about 0.2 ns faster than its estimate. The falling-edge insertion is measured after each change. The 0.25 ns target is still missed (0.546 ns) and stands in ``tb/pending``.
      - ``make clock-report`` at every corner on the trial tree and on the routed chip, with its ``TARGET`` lines

@@ -446,13 +446,13 @@ u_clkrst           0.126     0.3      0.083     0.042        0.000     0.000    
 u_bc_phase         0.102     0.2      0.043     0.048        0.011     0.000     0.000   7          6              0              1       0
 =================  ========  =======  ========  ===========  ========  ========  ======  =========  =============  =============  ======  =======
 
-The 45 spare clusters take 0.154 mW, all of it in the clock network. The first run (``build/trial_power21.log``) failed the check of the groups against sign-off's report:
+The trial breakdown fails the check of its groups against the power report of ``scripts/placed_power.tcl`` (``build/trial_power21.log``):
 
 .. code-block:: text
 
    FAIL power_breakdown: combinational is 2.4448 mW, sign-off says 2.3642 mW
 
-The spare clock gates and the buffers below them were grouped as logic, while sign-off's report counts them as clock cells. The logic group therefore read 3.411% high, beyond the check's 1%, and the clock group 0.459% low. ``scripts/power_units.tcl`` now groups a clock gate held shut, and the buffers below it, as clock. The rerun passed with every group within 0.002%.
+The spare clock gates and the buffers below them are grouped as logic by ``scripts/power_units.tcl``, while the trial's own power report, OpenSTA's ``report_power``, counts them as clock cells. The logic group therefore reads 3.411% high, beyond the check's 1%, and the clock group 0.459% low, by the spares' 0.08 mW. A version of ``scripts/power_units.tcl`` that grouped a clock gate held shut as clock passed the trial (every group within 0.002%, 41.104 mW, the spares 0.154 mW, the table above), but then failed on the routed chip, where sign-off's own grouping counts those cells as logic. The script follows sign-off again, so the trial breakdown stays failed by 0.08 mW, and the routed breakdown passes (run record Release 2.1).
 
 Decision
 --------

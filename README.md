@@ -4,53 +4,59 @@ Savonlinna-PTT is the pad tower trigger chip for one azimuthal slice of a forwar
 
 ![Routed ptt_chip](runs/ptt_chip_routed.png)
 
-The picture shows the routed chip of release 2.0 (`make picture-routed`; the placed chip is in runs/ptt_chip_place.png): the pad ring with the hit links and trigger output on the south edge in the board's order, the six SRAMs in one row along the north edge of the core with their pins facing south, and the standard cells and their wiring in the southern band. Release 2.0 keeps release 1.x's die, pad ring, macro row and power grid.
+The picture shows the routed chip of release 2.1 (`make picture-routed`; the placed chip is in runs/ptt_chip_place.png): the pad ring with the hit links and trigger output on the south edge in the board's order, the six SRAMs in one row along the north edge of the core with their pins facing south, and the standard cells and their wiring in the southern band. Releases 2.0 and 2.1 keep release 1.x's die, pad ring, macro row and power grid.
 
 ## Status
 
-**Release 2.0** is commit ce39ad7. It is release 1.1's function, cycle for cycle at every port, with the core_clk registers clock-gated for power (specification, section Clock gating), built again from synthesis in the same pad ring and outline. The sources are release 1.1's with the parity check folded in, and the testbench, reference model and injecting SRAM model are release 1.1's, locked for this release. The staged build of that commit gave SIGNOFF PASS with 29 checks passed, and every own check passed (runs/release_2_0.rst). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` was then run in a fresh clone of ce39ad7 with an empty build folder and an empty HOME. It built the chip from synthesis to the sealed GDS, signed it off with the release bars (**SIGNOFF PASS, 30 passed**, the lock, record and goal checks included), and passed every own check and the power breakdown, in 105 minutes (6,294 s). Its final database is byte-identical to the staged build's, and every sign-off figure equals the staged build's apart from the RTL simulation time (runs/release_2_0.rst, section Release run). Later commits change only documents and run records.
+**Release 2.1** is commit 970f888 (tag v2.1). It is release 2.0's function, cycle for cycle at every port in normal operation, built again from synthesis in the same pad ring, outline, macro row and power grid, with the margins that the clock gating gave away partly recovered and 45 spare-cell clusters placed for metal-only changes (specification, section Spare cells). After a BC phase slip the deskewed hits differ from release 1.1's until the per-BC lines have flushed, as in release 2.0 (specification, section Clock gating). The testbench, reference model and injecting SRAM model stay release 1.1's, locked. Three changes were made (doc/plan.rst, section Margin recovery and spare cells): the gate branch of the core_clk tree is built again after the tree builder and every free rising-edge register gets one buffer stage (flow/cts_gate_feed.tcl), each SRAM macro has its own control registers and the L1 read address no longer waits for the copy start decision (RTL), and the spare cells are placed after global placement (flow/spare_cells.tcl).
 
-Every figure below is release 2.0's and comes from the release run of commit ce39ad7, whose sign-off and own-check figures equal the staged build's (runs/release_2_0.rst), unless the last column names another run. Release 1.1's figure stands beside it where the target is to hold it.
+The staged build of that commit's flow gave **SIGNOFF PASS, 29 passed** (`signoff run signoff/ptt_chip.toml --record`), and every own check and the power breakdown passed (runs/release_2_1.rst). The release run from a clean checkout is recorded in runs/release_2_1.rst, section Release run.
 
-| Target | Limit | Release 2.0 | Release 1.1 | Run |
+Every release 2.1 figure below comes from the staged build's sign-off and own checks (runs/release_2_1.rst) unless the last column names another run. Release 2.0's figure, from its release run, stands beside it.
+
+| Target | Limit | Release 2.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| Power, workload run, typical corner, func | at most 50 mW (goal) | 41.4 mW: clock network 18.2, registers 11.6, logic 2.2, SRAMs 1.8, pads 7.7 | 73.8 mW: 29.6, 32.4, 2.4, 1.8, 7.7 | sign-off `power`, `goals`; `make power-breakdown` |
-| Setup WNS, func, slow corner | at least +0.085 ns (goal) | +0.115 ns, TNS 0 | +0.085 ns | sign-off `slack`, `goals` |
-| Setup, every mode and corner | no negative slack | func +0.115 / +1.315 / +1.750 ns; shift +9.542 / +9.140 / +8.915 ns (slow / typical / fast) | func +0.085 / +1.367 / +1.751; shift +9.248 / +8.934 / +8.765 | sign-off `slack` |
-| Hold, every mode and corner | no negative slack | func +0.169 / +0.103 / +0.061 ns; shift +0.169 / +0.103 / +0.050 ns | func +0.338 / +0.181 / +0.092; shift +0.278 / +0.138 / +0.051 | sign-off `slack` |
-| Clock-gating setup and hold | no negative slack, both modes, every corner | timed with every mode and corner above; 322 gates over 3,416 registers, worst gate enable +0.393 ns setup (slow) and +0.283 ns hold (fast) in the flow's final report | no gates | sign-off `slack`; flow `final:` lines |
-| DDR outputs at each forwarded edge | over 0.96 ns for the receiver pad (plan) | setup at the rising edge +1.201 ns, hold at the falling edge +1.191 ns, slow corner | +1.213, +1.157 | `make ddr-margin` |
+| Setup WNS, func, slow corner | at least +0.25 ns (goal) | +0.350 ns, TNS 0 | +0.115 ns | sign-off `slack`, `goals` |
+| Power, workload run, typical corner, func | at most 42.5 mW (goal) | 41.6 mW: clock network 18.2, registers 11.6, logic 2.3, SRAMs 1.8, pads 7.7 | 41.4 mW: 18.2, 11.6, 2.2, 1.8, 7.7 | sign-off `power`, `goals`; `make power-breakdown` |
+| Rising-edge core_clk skew, slow corner | at most 0.25 ns (target), 0.6 ns (limit) | **0.546 ns, target missed** (tb/pending) | 0.487 ns | `make clock-report` |
+| core_clk insertion, slow corner | at most 3.15 ns (target), 3.5 ns (limit) | 3.145 ns (falling-edge registers) | 3.286 ns | `make clock-report` |
+| bc_clk against core_clk's rising-edge mean, slow | within 0.1 ns (target) | +0.012 ns | +0.027 ns | `make clock-report` |
+| Hold buffers and delay cells | at most 0.5% of cell area (target), 8% (limit) | **1.95%, target missed** (792 hold buffers, 9 delay cells; tb/pending) | 1.07% | `make hold-share` |
+| Setup, every mode and corner | no negative slack | func +0.350 / +1.250 / +1.675 ns; shift +9.142 / +8.879 / +8.732 ns (slow / typical / fast) | func +0.115 / +1.315 / +1.750; shift +9.542 / +9.140 / +8.915 | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | func +0.196 / +0.099 / +0.050 ns; shift +0.196 / +0.099 / +0.050 ns | func +0.169 / +0.103 / +0.061; shift +0.169 / +0.103 / +0.050 | sign-off `slack` |
+| Clock-gating setup and hold | no negative slack, both modes, every corner | timed with every mode and corner above; worst gate enable +0.869 ns setup (slow) and +0.281 ns hold (fast); 367 gates (45 of them spare) over 3,505 registers (90 of them spare) | +0.393 ns, +0.283 ns; 322 gates over 3,416 registers | sign-off `slack`; flow `final:` lines |
+| Other insertion and skew, slow corner | 3.5 ns and 0.6 ns bc_clk, 2.0 ns and 0.5 ns each lnk_clk | bc_clk 1.950 ns, skew 0.016 ns; lnk_clk 0.964 ns at most, skew 0.024 ns at most; core_clk falling-edge skew 0.202 ns | 1.989, 0.053; 0.978, 0.020; 0.214 | `make clock-report` |
+| Spare cells | about 50 clusters, no site more than 150 um from one | 45 clusters of 20 cells (900 cells), largest distance 141.3 um | none | `make spare-check` |
+| SRAM control registers | one set per macro | 18 own control registers for 6 macros; the 17 address registers stay shared | merged | `make macro-regs` |
+| DDR outputs at each forwarded edge | over 0.96 ns for the receiver pad (plan) | setup at the rising edge +1.128 ns, hold at the falling edge +1.371 ns, slow corner | +1.201, +1.191 | `make ddr-margin` |
 | Flow timing against sign-off | within 25 ps in every mode and corner | 0.000 ns | 0.000 ns | `make correlation` |
-| Insertion delay, slow corner | 3.5 ns bc_clk and core_clk, 2.0 ns each lnk_clk | bc_clk 1.989, core_clk 3.286 (falling-edge registers), lnk_clk 0.978 at most | 1.701, 3.115, 0.889 | `make clock-report` |
-| Skew, slow corner | 0.6 ns bc_clk and core_clk, 0.5 ns each lnk_clk | 0.053; core_clk 0.487 rising, 0.214 falling; 0.020 at most | 0.011; 0.165, 0.184; 0.014 | `make clock-report` |
-| Hold buffers and delay cells | at most 8% of cell area | 1.07% (412 hold buffers, 9 delay cells) | 0.21% | `make hold-share` |
-| Static IR drop | at most 2.5% per rail | VDD 0.62% (7.5 mV), VSS 0.48% (5.8 mV) | 1.18%, 0.93% | sign-off `ir` |
+| Static IR drop | at most 2.5% per rail | VDD 0.62% (7.5 mV), VSS 0.48% (5.8 mV) | 0.62%, 0.48% | sign-off `ir` |
 | TopMetal2 spacing over 5 um lines | 5 um | 0 violations | 0 | `make tm2-spacing` |
-| Scan shift, four-state reset check | every chain, no unknown output after reset | 4 chains of 1,342, 1,346, 1,333 and 1,350 flops pass; no unknown output | pass | `make scan-shift`, `make xcheck` |
-| Triplicated registers | three flops a bit on three clocks | 67 registers, 543 bits, 1,629 copy flops on 201 gated clocks | not gated | `make tmr-check` |
-| Throughput, candidate latency, parity flags and `LBUF_PARITY` | one BC per 3 cycles, at most 15 cycles, every event | 3.0 cycles per BC, 0 missed BC, 11 cycles at deskew 0 and 36, flags and count checked in all twelve runs | same | locked bench, sign-off `bench` and `gatesim`; `make parity-proof` |
-| Router violations, antennas, DRC, LVS | none | 0, 0, DRC passed (extra rules not in the verdict; 832 Pad.fR markers inside the bond pads not counted), LVS 26 of 26 | same | sign-off |
-| Placed cells | about 31,000 planned | 31,420 (sign-off), 5,371 registers, 322 clock gates | 32,605, 6,521, none | sign-off `size` |
-| Die outline and utilization | 5,228,103 um2 (goal), release 1.x's outline | 4092.00 x 1277.64 um; 48.5% at the start, 50.2% placed, 55.5% routed | same die; 52%, 57.5% routed | sign-off `goals`, `make utilization` |
+| Scan shift, four-state reset check | every chain, no unknown output after reset | 4 chains of 1,343, 1,348, 1,337 and 1,352 flops with 38 lockup latches pass; no unknown output | pass | `make scan-shift`, `make xcheck` |
+| Triplicated registers | three flops a bit on three clocks | 67 registers, 543 bits, 1,629 copy flops on 201 gated clocks | same | `make tmr-check` |
+| Throughput, candidate latency, parity flags and `LBUF_PARITY` | one BC per 3 cycles, at most 15 cycles, every event | 3.0 cycles per BC, 0 missed BC, 11 cycles | same | locked bench, sign-off `bench` and `gatesim`; `make parity-proof` |
+| Router violations, antennas, DRC, LVS | none | 0, 0, DRC passed (extra rules not in the verdict), LVS 26 of 26 | same | sign-off |
+| Placed cells | about 31,000 planned | 33,091 (sign-off), 5,380 functional registers | 31,420, 5,371 | sign-off `size` |
+| Die outline and utilization | 5,228,103 um2 (goal), release 1.x's outline | 4092.00 x 1277.64 um; 51.0% placed, 56.9% routed | same die; 50.2%, 55.5% | sign-off `goals`, `make utilization` |
 | Pinout | unchanged | unchanged | | doc/pinout.csv, `make views-check` |
-| Mutants, coverage | 85% and 70%; 90% of lines and branches | 100% and 95%; 99.2% of lines, 98.8% of branches | 100%, 95%; 99.2%, 98.0% | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 85% and 70%; 90% of lines and branches | 100% and 95%; 99.2% of lines, 98.9% of branches | 100%, 95%; 99.2%, 98.8% | sign-off `mutants`, `coverage` |
 
-The power goal is met at the first full pass. The trial estimate of the placed design was 42.0 mW (runs/release_2_0_trial.rst), and the power of release 1.1 by unit is in runs/power_baseline.rst.
+**Release 2.0** is commit ce39ad7 (tag v2.0, runs/release_2_0.rst), with the core_clk registers clock-gated for power. **Release 1.1** is commit 95eb2c2: release 1.0 with the latency-buffer parity check, made as a functional ECO on release 1.0's routed database (runs/eco_parity.rst, runs/release_1_1.rst). **Release 1.0** is commit 04eab2e (tag v1.0, runs/release.rst). Each is built and signed off from its own commit: check it out in a clean clone and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which at 95eb2c2 builds release 1.0 and then the ECO of release 1.1, and signs off both. This checkout no longer holds the ECO files of release 1.1, which stay in that commit.
 
-**Release 1.1** is commit 95eb2c2: release 1.0 with the latency-buffer parity check, made as a functional ECO on release 1.0's routed database (runs/eco_parity.rst, runs/release_1_1.rst). **Release 1.0** is commit 04eab2e (tag v1.0, runs/release.rst). Each is built and signed off from its own commit: check it out in a clean clone and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which at 95eb2c2 builds release 1.0 and then the ECO of release 1.1, and signs off both. This checkout no longer holds the ECO files of release 1.1, which stay in that commit.
+Closed: the specification and reference model, the full RTL of every unit, the self-checking testbench with its twelve runs, mutants and coverage in CI, the constraints for both modes, the flow from synthesis to a sealed and filled GDS with scan, clock gates, a rebuilt gate branch of the clock tree, spare cells, shift-mode hold repair and an ECO stage, flow timing that agrees with sign-off in every mode and corner, the whole sign-off of release 2.1 with the project's own checks, clock gating with its proofs (`make proofs`) and the netlist checks of the triplicated registers and of the SRAM control registers, release 2.0's worst-path record (runs/worst_paths_2_0.rst), the trial and the routed runs of release 2.1 with their worst paths and power by unit (runs/release_2_1_trial.rst, runs/release_2_1.rst), the hand-off views with their read-back (`make views views-check`) and the integration notes (doc/integration.rst), which say how to use the spares for a metal-only change.
 
-Closed: the specification and reference model, the full RTL of every unit, the self-checking testbench with its twelve runs, mutants and coverage in CI, the constraints for both modes, the flow from synthesis to a sealed and filled GDS with scan, clock gates, clock trees, shift-mode hold repair and an ECO stage, flow timing that agrees with sign-off in every mode and corner, the whole sign-off of release 2.0 with the project's own checks, clock gating with its proofs (`make proofs`: the triplicated register, the per-BC deskew lane against release 1.1's lane, and the parity count) and the netlist check of the triplicated registers, the trial and the routed run with their power by unit (runs/release_2_0_trial.rst, runs/release_2_0.rst), the hand-off views with their read-back (`make views views-check`) and the integration notes (doc/integration.rst).
+Open (tb/pending lists the two missed targets):
 
-Open (tb/pending is absent, since nothing fails):
-
-- The gated core_clk registers come about 0.15 ns after the ungated ones on average, so the core_clk skew grew from 0.165 to 0.487 ns at the slow corner (limit 0.6), and the hold buffers from 0.21% to 1.07% of cell area. The gates are not yet fed from higher in the tree to win that back (runs/release_2_0.rst).
-- The trial power estimate runs the workload through sign-off's power check on the unrouted database, which writes the toggle rates and then stops before extraction; `make trial-power` takes the rates from there.
+- The rising-edge core_clk skew is 0.546 ns at the slow corner against the release target of 0.25 ns (limit 0.6). The only scan clock gate of the kit, `sg13g2_slgcp_1`, is weak, so a gate with the two buffer levels below it takes about 0.5 ns, while the free tree crosses the 3.4 mm core in about 1.3 ns and runs about 0.2 ns faster on the extracted chip than its estimate at the tree. Four arrangements of the gate branch were tried (runs/release_2_1_trial.rst). The falling-edge insertion target (3.15 ns) was met at 3.145 ns.
+- The hold buffers and delay cells take 1.95% of the cell area against the target of 0.5% (release 2.0 1.07%). The shift-mode repair at the tree inserts 424 of the 792, where the scan chains hop between registers of the gated and free branches. They were not analysed by chain.
+- The power-by-unit report of `make trial-power` takes its toggle rates from sign-off's power check run on the unrouted database, which stops before extraction, and its own power report groups a clock gate held shut (the spare gates) as a clock cell, where sign-off groups it as logic, so the trial breakdown fails its group check by the spares' 0.08 mW.
+- Timing sees the spare flops without a clock, because their gate's enable is tied low; the clock report leaves them out of its register count.
 - After a BC phase slip (a reload of the phase counter in phase 0 or 2, flagged in `STATUS`), the per-BC deskew lines cannot hold release 1.1's hits 2 cycles apart, so the deskewed hits differ from release 1.1's until the lines have flushed. The lane proof excludes that fault state (specification, section Clock gating).
 - The lane proof copies the per-link read history and gate hookup of `ptt_deskew` into its wrapper rather than proving them; the bench covers them with random delays of 0 to 36.
 - The triplicated-register proof represents an upset by a free starting state with two copies agreeing, not by a flip at an arbitrary step; a single shared gate opened by a write or `corrected` would pass the proof, and only `make tmr-check` catches it.
-- One control-draw mutant survives, as in releases 1.0 and 1.1: it asserts the read enable of latency-buffer SRAM 2 during every write, which the kit's SRAM allows and which is invisible at every port. The bench is locked for this release, so no test was added.
+- One control-draw mutant survives, as in every release: it asserts the read enable of latency-buffer SRAM 2 during every write, which the kit's SRAM allows and which is invisible at every port. The bench is locked, so no test was added.
 - The kit's extra DRC rules are not part of the verdict, as for any release of over 10,000 cells; a run with them on release 1.0 did not finish in 3 h 49 min (runs/release.rst).
-- The LEF abstract obstructs every layer below TopMetal2; the timing models of the `func` mode have no arc from `core_clk` to the forwarded clocks; the flow's own `final:` lines read the forwarded-clock outputs about 2 ns short (`make flow-timing` and `make ddr-margin` are the flow's figures); and synthesis still merges the address and control registers of the latency-buffer and derandomizer macros. These stand as in release 1.x (doc/integration.rst, runs/worst_paths.rst).
+- The LEF abstract obstructs every layer below TopMetal2, and the timing models of the `func` mode have no arc from `core_clk` to the forwarded clocks (doc/integration.rst). The flow's `final:` lines no longer print the forwarded clocks' slack, which read about 2 ns short with both corners loaded; `make ddr-margin` and `make flow-timing` give those figures.
 
 The locked limits bound the size at 62,000 cells, twice the planned 31,000 placed cells, because synthesis settings alone move the count by half (the limits' own reason).
 
