@@ -186,3 +186,33 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 31,420
      - 644,564
+   * - release 2.1 trial, clock tree (``release_2_1_trial.rst``)
+     - e5895cc to b112466
+     - clock tree, nine trees (four flow runs); placed power estimate 41.10 mW
+     - +0.300 (core_clk, after repair, chosen tree); -0.250 (``make trial-paths``, rebuilt branch alone)
+     - 0 (flow's estimate)
+     - +0.030 (fast)
+     - not run
+     - not run
+     - not counted
+     - 554,335 placed
+   * - release 2.1, routed run 1 (``release_2_1.rst``)
+     - e5895cc with the rebuilt gate branch, no delay stage
+     - GDS, test sign-off (SIGNOFF FAIL, 28 passed: setup goal and record failed)
+     - +0.109 (func, sign-off, slow)
+     - 0
+     - func +0.050, shift +0.050 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 33,002
+     - 670,891
+   * - release 2.1, staged build (``release_2_1.rst``)
+     - b112466 (flow), 970f888 (sign-off)
+     - GDS, whole sign-off (SIGNOFF PASS, 29 passed, record written), own checks, power breakdown
+     - +0.350 (func, sign-off, slow)
+     - 0
+     - func +0.050, shift +0.050 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
+     - 33,091
+     - 671,945
