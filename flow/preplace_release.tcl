@@ -8,9 +8,23 @@ set groups {}
 foreach region [$block getRegions] {
   lappend groups [lindex [$region getBoundaries] 0] [odb::dbGroup_create $region [$region getName]]
 }
+# Keep each DDR output gate and its pad driver where they were placed
+# They sit on the row nearest their pad, about 225 um from the readout pads below the
+# derandomizer, and legalization in release 2.1 moved one of them 19 um further, past 250 um.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match u_pad_*_driver [$inst getName]] && [$inst getPlacementStatus] == "FIRM"} {
+    set gate [[[$inst findITerm A] getNet] getFirstOutput]
+    lappend held [$inst getName]
+    if {$gate != "NULL" && [string match sg13g2_xor2_* [[[$gate getInst] getMaster] getName]]} {
+      lappend held [[$gate getInst] getName]
+    }
+  }
+}
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] != "FIRM" || ![string match CORE* [[$inst getMaster] getType]]} {
+  if {[$inst getPlacementStatus] != "FIRM" || ![string match CORE* [[$inst getMaster] getType]]
+      || [$inst getName] in $held} {
     continue
   }
   set inst_box [$inst getBBox]
@@ -26,7 +40,7 @@ foreach inst [$block getInsts] {
 foreach {box group} $groups {
   puts "Release: [$group getName] holds [llength [$group getInsts]] registers"
 }
-puts "Release: $released cells free to legalize"
+puts "Release: $released cells free to legalize, [llength $held] DDR gates and pad drivers held"
 
 # Put the clock gates among their registers
 source $::env(FLOW_SCRIPTS)/gate_place.tcl
