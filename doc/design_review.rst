@@ -192,5 +192,5 @@ The findings below concern the balanced clock tree, the setup margin and the spa
    * - M4
      - The tree builder's own balancing cannot reach 0.25 ns. It hangs each gate's tree below the gate, which left the gated registers about 0.15 ns late and 0.487 ns of rising-edge skew in release 2.0, and it balances the free registers against the deeper gate branches with buffers of a single load.
      - minor
-     - The gate branch is built again after the tree, three levels of buffers with at most 8 loads each, so that no later split adds a buffer ahead of the registers, and every free rising-edge register gets one buffer stage, since the extracted free tree runs about 0.2 ns faster than its estimate. The falling-edge insertion is measured after each change. The 0.25 ns target is still missed (0.546 ns) and stands in ``tb/pending``.
+     - The gate branch is built again after the tree, three levels of buffers with at most 8 loads each, so that no later split adds a buffer ahead of the registers, and every free rising-edge register gets one buffer stage, since the extracted free tree runs about 0.2 ns faster than its estimate. The falling-edge insertion is measured after each change. The 0.25 ns target is still missed (0.467 ns in the release run) and stands in ``tb/pending``.
      - ``make clock-report`` at every corner on the trial tree and on the routed chip, with its ``TARGET`` lines

@@ -22,7 +22,7 @@ Release 2.1 has the function of release 2.0, cycle for cycle at every port in no
      - at most 42.5 mW
    * - Rising-edge ``core_clk`` skew, slow corner
      - 0.487 ns
-     - 0.546 ns (target 0.25 ns missed, limit 0.6 ns)
+     - 0.467 ns (target 0.25 ns missed, limit 0.6 ns)
    * - Functional registers
      - 5,371
      - 5,380
@@ -35,7 +35,7 @@ The netlist and the scan chains are new, so generate the scan patterns from the 
 Clock tree
 ~~~~~~~~~~
 
-The gate branch of the ``core_clk`` tree is built again after the tree builder, with three levels of buffers from the root, and every free rising-edge register gets one buffer stage, so that the gated and free registers see the clock closer together. The falling-edge registers keep the faster tree, and their insertion fell from 3.286 to 3.145 ns at the slow corner, while the rising-edge skew is 0.546 ns (0.487 ns in release 2.0). The receiving chip sees no change at the pins, and the clock requirements of section Clocks hold as before. The falling-edge registers are not delayed, and ``bc_clk`` is still balanced to the rising-edge mean of ``core_clk``. Nothing changes at the pins, and the clock requirements of section Clocks hold as before.
+The gate branch of the ``core_clk`` tree is built again after the tree builder, with three levels of buffers from the root, and every free rising-edge register gets one buffer stage, so that the gated and free registers see the clock closer together. The falling-edge registers keep the faster tree, and their insertion fell from 3.286 to 3.166 ns at the slow corner, while the rising-edge skew is 0.467 ns (0.487 ns in release 2.0). Both figures are the release run's (run record Release 2.1, section Release run). The receiving chip sees no change at the pins, and the clock requirements of section Clocks hold as before. The falling-edge registers are not delayed, and ``bc_clk`` is still balanced to the rising-edge mean of ``core_clk``. Nothing changes at the pins, and the clock requirements of section Clocks hold as before.
 
 Spare cells
 ~~~~~~~~~~~

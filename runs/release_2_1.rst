@@ -667,4 +667,97 @@ DRC ran without the kit's extra rules, as for every release of over 10,000 cells
 Release run
 -----------
 
-The release run from a clean checkout of commit 970f888 (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``, with an empty build folder and an empty HOME) follows in this section.
+CI's floorplan check (``make ci``, ``check-floorplan``) then failed on commit 970f888:
+
+.. code-block:: text
+
+   FAIL 12 DDR output gates and their buffers within 250 um of their pads {u_core.u_rdo_out.u_ddr_out.g_data\[2\].u_xor}
+
+The preplacement puts each DDR output gate and its pad driver on the row nearest its pad, about 225 um from the readout pads, and the legalizer had moved the XOR of ``rdo_d[2]`` 19 um further down. The gates and pad drivers now stay FIRM through legalization (commit 3fe3c29), and ``.ci/run`` on a clean clone of 3fe3c29 with an empty HOME passed in 16 minutes.
+
+Because the placement changed, the staged figures could not serve as the record, and a release run cannot write one. ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` therefore ran in a fresh clone of commit 3fe3c29 beside the project, with an empty build folder and an empty HOME. It built the chip from synthesis to the sealed GDS, signed it off, wrote ``runs/signoff.csv``, and ran the own checks and the power breakdown, in 117 minutes (7,014 s). Commit 49564b7 adds that record and ``tb/pending`` to 3fe3c29, and ``signoff run signoff/ptt_chip.toml --release`` ran on the same build at that commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptt_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own-checks: PASS
+   power_breakdown: PASS 41.775 mW in 16 units, groups within 1% of sign-off
+   make signoff: passed
+   signoff run signoff/ptt_chip.toml --release (commit 49564b7, same build, 22 minutes):
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Release run against the staged build and release 2.0, slow corner unless noted
+   :header-rows: 1
+
+   * - Figure
+     - Release run (3fe3c29)
+     - Staged build (970f888)
+     - Release 2.0
+   * - Setup WNS, func slow / typ / fast
+     - +0.367 / +1.338 / +1.716 ns
+     - +0.350 / +1.250 / +1.675 ns
+     - +0.115 / +1.315 / +1.750 ns
+   * - Worst hold, func slow / typ / fast
+     - +0.261 / +0.124 / +0.054 ns
+     - +0.196 / +0.099 / +0.050 ns
+     - +0.169 / +0.103 / +0.061 ns
+   * - Setup WNS, shift slow / typ / fast
+     - +9.151 / +8.904 / +8.763 ns
+     - +9.142 / +8.879 / +8.732 ns
+     - +9.542 / +9.140 / +8.915 ns
+   * - Worst hold, shift slow / typ / fast
+     - +0.261 / +0.124 / +0.053 ns
+     - +0.196 / +0.099 / +0.050 ns
+     - +0.169 / +0.103 / +0.050 ns
+   * - Worst gate enable, setup slow / hold fast
+     - +1.279 / +0.310 ns
+     - +0.869 / +0.281 ns
+     - +0.393 / +0.283 ns
+   * - core_clk insertion (target 3.15 ns)
+     - 3.166 ns, missed
+     - 3.145 ns, met
+     - 3.286 ns
+   * - core_clk rising-edge skew (target 0.25 ns)
+     - 0.467 ns, missed
+     - 0.546 ns, missed
+     - 0.487 ns
+   * - core_clk falling-edge skew
+     - 0.249 ns
+     - 0.202 ns
+     - 0.214 ns
+   * - bc_clk insertion, skew, offset from core_clk's rising mean
+     - 1.946 ns, 0.032 ns, +0.056 ns
+     - 1.950 ns, 0.016 ns, +0.012 ns
+     - 1.989 ns, 0.053 ns, +0.027 ns
+   * - lnk_clk insertion and skew, worst of four
+     - 1.035 ns, 0.023 ns
+     - 0.964 ns, 0.024 ns
+     - 0.978 ns, 0.020 ns
+   * - Hold buffers and delay cells (target 0.5%)
+     - 704 and 10, 1.74%, missed
+     - 792 and 9, 1.95%, missed
+     - 412 and 9, 1.07%
+   * - Power, typical, workload
+     - 41.775 mW
+     - 41.639 mW
+     - 41.441 mW
+   * - Clock network / registers / logic / SRAMs / pads
+     - 18.34 / 11.57 / 2.36 / 1.84 / 7.67 mW
+     - 18.23 / 11.57 / 2.34 / 1.84 / 7.66 mW
+     - 18.23 / 11.55 / 2.16 / 1.84 / 7.66 mW
+   * - Placed cells, cell area, utilization placed / routed
+     - 33,056, 671,346 um2, 51.0% / 56.9%
+     - 33,091, 671,945 um2, 51.0% / 56.9%
+     - 31,420, 644,564 um2, 50.2% / 55.5%
+   * - IR drop VDD / VSS
+     - 0.60% / 0.47%
+     - 0.62% / 0.48%
+     - 0.62% / 0.48%
+   * - DDR setup at the rising edge, hold at the falling edge
+     - +1.216 / +1.365 ns
+     - +1.128 / +1.371 ns
+     - +1.201 / +1.191 ns
+
+The release run's power by unit is in ``runs/power_r21.csv`` (``make power-breakdown`` of that run). Its own checks passed as the staged build's did: four scan chains of 1,343, 1,348, 1,337 and 1,352 flops with 38 lockup latches, no unknown output after reset, the clock report at every corner and mode, 45 complete spare clusters with the farthest site 141.3 um from one, 18 own SRAM control registers, 67 triplicated registers on 201 gated clocks, TopMetal2 spacing, utilization and a flow-to-sign-off difference of 0.000 ns. Its hold buffers come from the tree stage (189 functional, 419 shift-mode) and the ECO. The insertion target, met by the staged build at 3.145 ns, is missed by 0.016 ns at a falling-edge register of the tower map's SRAM, and stands in ``tb/pending`` with the skew and the hold-buffer share.

@@ -216,3 +216,13 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed (832 Pad.fR markers inside the bond pads noted)
      - 33,091
      - 671,945
+   * - release 2.1, release run (``release_2_1.rst``, section Release run)
+     - 3fe3c29 (clean clone, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``), 49564b7 (``signoff run --release``)
+     - GDS, whole sign-off (SIGNOFF PASS, 29 passed, record written), own checks, power breakdown, then the release bars on the same build
+     - +0.367 (func, sign-off, slow)
+     - 0
+     - func +0.054, shift +0.053 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed
+     - 33,056
+     - 671,346

@@ -8,35 +8,35 @@ The picture shows the routed chip of release 2.1 (`make picture-routed`; the pla
 
 ## Status
 
-**Release 2.1** is commit 970f888 (tag v2.1). It is release 2.0's function, cycle for cycle at every port in normal operation, built again from synthesis in the same pad ring, outline, macro row and power grid, with the margins that the clock gating gave away partly recovered and 45 spare-cell clusters placed for metal-only changes (specification, section Spare cells). After a BC phase slip the deskewed hits differ from release 1.1's until the per-BC lines have flushed, as in release 2.0 (specification, section Clock gating). The testbench, reference model and injecting SRAM model stay release 1.1's, locked. Three changes were made (doc/plan.rst, section Margin recovery and spare cells): the gate branch of the core_clk tree is built again after the tree builder and every free rising-edge register gets one buffer stage (flow/cts_gate_feed.tcl), each SRAM macro has its own control registers and the L1 read address no longer waits for the copy start decision (RTL), and the spare cells are placed after global placement (flow/spare_cells.tcl).
+**Release 2.1** is commit 49564b7 (tag v2.1). It is release 2.0's function, cycle for cycle at every port in normal operation, built again from synthesis in the same pad ring, outline, macro row and power grid, with the margins that the clock gating gave away partly recovered and 45 spare-cell clusters placed for metal-only changes (specification, section Spare cells). After a BC phase slip the deskewed hits differ from release 1.1's until the per-BC lines have flushed, as in release 2.0 (specification, section Clock gating). The testbench, reference model and injecting SRAM model stay release 1.1's, locked. Three changes were made (doc/plan.rst, section Margin recovery and spare cells): the gate branch of the core_clk tree is built again after the tree builder and every free rising-edge register gets one buffer stage (flow/cts_gate_feed.tcl), each SRAM macro has its own control registers and the L1 read address no longer waits for the copy start decision (RTL), and the spare cells are placed after global placement (flow/spare_cells.tcl).
 
-The staged build of that commit's flow gave **SIGNOFF PASS, 29 passed** (`signoff run signoff/ptt_chip.toml --record`), and every own check and the power breakdown passed (runs/release_2_1.rst). The release run from a clean checkout is recorded in runs/release_2_1.rst, section Release run.
+`make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` ran in a fresh clone of commit 3fe3c29 beside the project, with an empty build folder and an empty HOME. It built the chip from synthesis to the sealed GDS, signed it off (**SIGNOFF PASS, 29 passed**) and wrote the record, and passed every own check and the power breakdown. `signoff run signoff/ptt_chip.toml --release` then ran on that build at commit 49564b7, which adds only the record and tb/pending, and gave **SIGNOFF PASS, 30 passed**, the lock, record and goal checks included (runs/release_2_1.rst, section Release run). Later commits change only documents and run records. A staged build of the same flow before the DDR gates were held in place (commit 970f888) gave SIGNOFF PASS too (runs/release_2_1.rst).
 
-Every release 2.1 figure below comes from the staged build's sign-off and own checks (runs/release_2_1.rst) unless the last column names another run. Release 2.0's figure, from its release run, stands beside it.
+Every release 2.1 figure below comes from that clean build (the release run) unless the last column names another run. Release 2.0's figure, from its release run, stands beside it.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| Setup WNS, func, slow corner | at least +0.25 ns (goal) | +0.350 ns, TNS 0 | +0.115 ns | sign-off `slack`, `goals` |
-| Power, workload run, typical corner, func | at most 42.5 mW (goal) | 41.6 mW: clock network 18.2, registers 11.6, logic 2.3, SRAMs 1.8, pads 7.7 | 41.4 mW: 18.2, 11.6, 2.2, 1.8, 7.7 | sign-off `power`, `goals`; `make power-breakdown` |
-| Rising-edge core_clk skew, slow corner | at most 0.25 ns (target), 0.6 ns (limit) | **0.546 ns, target missed** (tb/pending) | 0.487 ns | `make clock-report` |
-| core_clk insertion, slow corner | at most 3.15 ns (target), 3.5 ns (limit) | 3.145 ns (falling-edge registers) | 3.286 ns | `make clock-report` |
-| bc_clk against core_clk's rising-edge mean, slow | within 0.1 ns (target) | +0.012 ns | +0.027 ns | `make clock-report` |
-| Hold buffers and delay cells | at most 0.5% of cell area (target), 8% (limit) | **1.95%, target missed** (792 hold buffers, 9 delay cells; tb/pending) | 1.07% | `make hold-share` |
-| Setup, every mode and corner | no negative slack | func +0.350 / +1.250 / +1.675 ns; shift +9.142 / +8.879 / +8.732 ns (slow / typical / fast) | func +0.115 / +1.315 / +1.750; shift +9.542 / +9.140 / +8.915 | sign-off `slack` |
-| Hold, every mode and corner | no negative slack | func +0.196 / +0.099 / +0.050 ns; shift +0.196 / +0.099 / +0.050 ns | func +0.169 / +0.103 / +0.061; shift +0.169 / +0.103 / +0.050 | sign-off `slack` |
-| Clock-gating setup and hold | no negative slack, both modes, every corner | timed with every mode and corner above; worst gate enable +0.869 ns setup (slow) and +0.281 ns hold (fast); 367 gates (45 of them spare) over 3,505 registers (90 of them spare) | +0.393 ns, +0.283 ns; 322 gates over 3,416 registers | sign-off `slack`; flow `final:` lines |
-| Other insertion and skew, slow corner | 3.5 ns and 0.6 ns bc_clk, 2.0 ns and 0.5 ns each lnk_clk | bc_clk 1.950 ns, skew 0.016 ns; lnk_clk 0.964 ns at most, skew 0.024 ns at most; core_clk falling-edge skew 0.202 ns | 1.989, 0.053; 0.978, 0.020; 0.214 | `make clock-report` |
+| Setup WNS, func, slow corner | at least +0.25 ns (goal) | +0.367 ns, TNS 0 | +0.115 ns | sign-off `slack`, `goals` |
+| Power, workload run, typical corner, func | at most 42.5 mW (goal) | 41.8 mW: clock network 18.3, registers 11.6, logic 2.4, SRAMs 1.8, pads 7.7 | 41.4 mW: 18.2, 11.6, 2.2, 1.8, 7.7 | sign-off `power`, `goals`; `make power-breakdown` |
+| Rising-edge core_clk skew, slow corner | at most 0.25 ns (target), 0.6 ns (limit) | **0.467 ns, target missed** (tb/pending) | 0.487 ns | `make clock-report` |
+| core_clk insertion, slow corner | at most 3.15 ns (target), 3.5 ns (limit) | **3.166 ns (falling-edge registers), target missed** (tb/pending); 3.145 ns in the staged build | 3.286 ns | `make clock-report` |
+| bc_clk against core_clk's rising-edge mean, slow | within 0.1 ns (target) | +0.056 ns | +0.027 ns | `make clock-report` |
+| Hold buffers and delay cells | at most 0.5% of cell area (target), 8% (limit) | **1.74%, target missed** (704 hold buffers, 10 delay cells; tb/pending) | 1.07% | `make hold-share` |
+| Setup, every mode and corner | no negative slack | func +0.367 / +1.338 / +1.716 ns; shift +9.151 / +8.904 / +8.763 ns (slow / typical / fast) | func +0.115 / +1.315 / +1.750; shift +9.542 / +9.140 / +8.915 | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | func +0.261 / +0.124 / +0.054 ns; shift +0.261 / +0.124 / +0.053 ns | func +0.169 / +0.103 / +0.061; shift +0.169 / +0.103 / +0.050 | sign-off `slack` |
+| Clock-gating setup and hold | no negative slack, both modes, every corner | timed with every mode and corner above; worst gate enable +1.279 ns setup (slow) and +0.310 ns hold (fast); 367 gates (45 of them spare) over 3,505 registers (90 of them spare) | +0.393 ns, +0.283 ns; 322 gates over 3,416 registers | sign-off `slack`; flow `final:` lines |
+| Other insertion and skew, slow corner | 3.5 ns and 0.6 ns bc_clk, 2.0 ns and 0.5 ns each lnk_clk | bc_clk 1.946 ns, skew 0.032 ns; lnk_clk 1.035 ns at most, skew 0.023 ns at most; core_clk falling-edge skew 0.249 ns | 1.989, 0.053; 0.978, 0.020; 0.214 | `make clock-report` |
 | Spare cells | about 50 clusters, no site more than 150 um from one | 45 clusters of 20 cells (900 cells), largest distance 141.3 um | none | `make spare-check` |
 | SRAM control registers | one set per macro | 18 own control registers for 6 macros; the 17 address registers stay shared | merged | `make macro-regs` |
-| DDR outputs at each forwarded edge | over 0.96 ns for the receiver pad (plan) | setup at the rising edge +1.128 ns, hold at the falling edge +1.371 ns, slow corner | +1.201, +1.191 | `make ddr-margin` |
+| DDR outputs at each forwarded edge | over 0.96 ns for the receiver pad (plan) | setup at the rising edge +1.216 ns, hold at the falling edge +1.365 ns, slow corner | +1.201, +1.191 | `make ddr-margin` |
 | Flow timing against sign-off | within 25 ps in every mode and corner | 0.000 ns | 0.000 ns | `make correlation` |
-| Static IR drop | at most 2.5% per rail | VDD 0.62% (7.5 mV), VSS 0.48% (5.8 mV) | 0.62%, 0.48% | sign-off `ir` |
+| Static IR drop | at most 2.5% per rail | VDD 0.60% (7.2 mV), VSS 0.47% (5.6 mV) | 0.62%, 0.48% | sign-off `ir` |
 | TopMetal2 spacing over 5 um lines | 5 um | 0 violations | 0 | `make tm2-spacing` |
 | Scan shift, four-state reset check | every chain, no unknown output after reset | 4 chains of 1,343, 1,348, 1,337 and 1,352 flops with 38 lockup latches pass; no unknown output | pass | `make scan-shift`, `make xcheck` |
 | Triplicated registers | three flops a bit on three clocks | 67 registers, 543 bits, 1,629 copy flops on 201 gated clocks | same | `make tmr-check` |
 | Throughput, candidate latency, parity flags and `LBUF_PARITY` | one BC per 3 cycles, at most 15 cycles, every event | 3.0 cycles per BC, 0 missed BC, 11 cycles | same | locked bench, sign-off `bench` and `gatesim`; `make parity-proof` |
 | Router violations, antennas, DRC, LVS | none | 0, 0, DRC passed (extra rules not in the verdict), LVS 26 of 26 | same | sign-off |
-| Placed cells | about 31,000 planned | 33,091 (sign-off), 5,380 functional registers | 31,420, 5,371 | sign-off `size` |
+| Placed cells | about 31,000 planned | 33,056 (sign-off), 5,380 functional registers | 31,420, 5,371 | sign-off `size` |
 | Die outline and utilization | 5,228,103 um2 (goal), release 1.x's outline | 4092.00 x 1277.64 um; 51.0% placed, 56.9% routed | same die; 50.2%, 55.5% | sign-off `goals`, `make utilization` |
 | Pinout | unchanged | unchanged | | doc/pinout.csv, `make views-check` |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 100% and 95%; 99.2% of lines, 98.9% of branches | 100%, 95%; 99.2%, 98.8% | sign-off `mutants`, `coverage` |
@@ -45,10 +45,11 @@ Every release 2.1 figure below comes from the staged build's sign-off and own ch
 
 Closed: the specification and reference model, the full RTL of every unit, the self-checking testbench with its twelve runs, mutants and coverage in CI, the constraints for both modes, the flow from synthesis to a sealed and filled GDS with scan, clock gates, a rebuilt gate branch of the clock tree, spare cells, shift-mode hold repair and an ECO stage, flow timing that agrees with sign-off in every mode and corner, the whole sign-off of release 2.1 with the project's own checks, clock gating with its proofs (`make proofs`) and the netlist checks of the triplicated registers and of the SRAM control registers, release 2.0's worst-path record (runs/worst_paths_2_0.rst), the trial and the routed runs of release 2.1 with their worst paths and power by unit (runs/release_2_1_trial.rst, runs/release_2_1.rst), the hand-off views with their read-back (`make views views-check`) and the integration notes (doc/integration.rst), which say how to use the spares for a metal-only change.
 
-Open (tb/pending lists the two missed targets):
+Open (tb/pending lists the three missed targets):
 
-- The rising-edge core_clk skew is 0.546 ns at the slow corner against the release target of 0.25 ns (limit 0.6). The only scan clock gate of the kit, `sg13g2_slgcp_1`, is weak, so a gate with the two buffer levels below it takes about 0.5 ns, while the free tree crosses the 3.4 mm core in about 1.3 ns and runs about 0.2 ns faster on the extracted chip than its estimate at the tree. Four arrangements of the gate branch were tried (runs/release_2_1_trial.rst). The falling-edge insertion target (3.15 ns) was met at 3.145 ns.
-- The hold buffers and delay cells take 1.95% of the cell area against the target of 0.5% (release 2.0 1.07%). The shift-mode repair at the tree inserts 424 of the 792, where the scan chains hop between registers of the gated and free branches. They were not analysed by chain.
+- The rising-edge core_clk skew is 0.467 ns at the slow corner against the release target of 0.25 ns (limit 0.6). The only scan clock gate of the kit, `sg13g2_slgcp_1`, is weak, so a gate with the two buffer levels below it takes about 0.5 ns, while the free tree crosses the 3.4 mm core in about 1.3 ns and runs about 0.2 ns faster on the extracted chip than its estimate at the tree. Four arrangements of the gate branch were tried (runs/release_2_1_trial.rst).
+- The core_clk insertion is 3.166 ns at the slow corner, at a falling-edge register of the tower map's SRAM, against the release target of 3.15 ns (release 2.0 3.286). The staged build met it at 3.145 ns; the release build, with the DDR output gates held in place, placed that leaf 0.02 ns later.
+- The hold buffers and delay cells take 1.74% of the cell area against the target of 0.5% (release 2.0 1.07%). The shift-mode repair at the tree inserts 419 of the 704, where the scan chains hop between registers of the gated and free branches. They were not analysed by chain.
 - The power-by-unit report of `make trial-power` takes its toggle rates from sign-off's power check run on the unrouted database, which stops before extraction, and its own power report groups a clock gate held shut (the spare gates) as a clock cell, where sign-off groups it as logic, so the trial breakdown fails its group check by the spares' 0.08 mW.
 - Timing sees the spare flops without a clock, because their gate's enable is tied low; the clock report leaves them out of its register count.
 - After a BC phase slip (a reload of the phase counter in phase 0 or 2, flagged in `STATUS`), the per-BC deskew lines cannot hold release 1.1's hits 2 cycles apart, so the deskewed hits differ from release 1.1's until the lines have flushed. The lane proof excludes that fault state (specification, section Clock gating).
