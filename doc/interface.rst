@@ -10,7 +10,7 @@ The RTL of release 1.0 is frozen at commit e37173f, the last commit that changed
 
 Release 2.0 is a new RTL version and is built again from synthesis. Its sources are release 1.1's with the parity check folded into ``rtl/`` (commit 44a62db) and the clock gating added (commit 061eb71, section Clock gating). The testbench, the reference model and the injecting model of the 512x32 macro are release 1.1's and are locked, so release 2.0 is verified against release 1.1's behaviour. The first full pass of release 2.0 from synthesis to sign-off passed without an RTL change (``runs/release_2_0.rst``), so the RTL of release 2.0 is frozen at commit 061eb71, the last commit that changed ``rtl/``. From then on any RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
-Release 2.1 keeps release 2.0's function, cycle for cycle at every port in normal operation, with the same difference after a BC phase slip (section Clock gating). Its RTL changes are for setup margin only, with their reasons in release 2.0's worst-path record and the trial of release 2.1 (run record Release 2.1 trial): each latency-buffer and derandomizer macro has its own control registers, and the L1 queue forms the same latency-buffer read address ahead of its start decision (implementation plan, section Margin recovery and spare cells). The chip also holds spare cells without function (section Spare cells). The testbench, the reference model and the SRAM model stay release 1.1's and locked.
+Release 2.1 keeps release 2.0's function, cycle for cycle at every port in normal operation, with the same difference after a BC phase slip (section Clock gating). Its RTL changes are for setup margin only, with their reasons in release 2.0's worst-path record and the trial of release 2.1 (run record Release 2.1 trial): each latency-buffer and derandomizer macro has its own control registers, and the L1 queue forms the same latency-buffer read address ahead of its start decision (implementation plan, section Margin recovery and spare cells). The chip also holds spare cells without function (section Spare cells). The testbench, the reference model and the SRAM model stay release 1.1's and locked. The RTL of release 2.1 is frozen as it stands at commit e5895cc, after its first full pass; no RTL file changed up to the release commit 49564b7.
 
 Clocks and cycle numbering
 --------------------------
