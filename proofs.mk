@@ -4,8 +4,8 @@ PROOFS = build/proofs
 
 .PHONY: proofs proofs-bad parity-proof parity-proof-bad
 
-proofs: parity-proof lane-proof tmr-proof
-proofs-bad: parity-proof-bad lane-proof-bad tmr-proof-bad
+proofs: parity-proof lane-proof lane-slip-proof tmr-proof
+proofs-bad: parity-proof-bad lane-proof-bad lane-slip-proof-bad tmr-proof-bad
 
 # Run one SymbiYosys task and require a pass
 # Arguments: name, .sby file, work folder
