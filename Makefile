@@ -160,15 +160,19 @@ $(ECO_RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(ECO_RESULTS)/6_final.odb
 	scripts/seal_fill.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $@ > $(ECO_LOGS)/7_seal_fill.log 2>&1; \
 	  status=$$?; grep "^gds" $(ECO_LOGS)/7_seal_fill.log; exit $$status
 
-# Whole sign-off from a clean checkout: every stage to the sealed GDS, then the signoff command
-# with every group and both modes, then the project's own checks. It fails when signoff fails
-# or any own check is over its target. SIGNOFF_FLAGS=--release applies the release bars.
+# Whole sign-off from a clean checkout: release 2.1, every stage to the sealed GDS, then the
+# signoff command with every group and both modes, its own checks and power breakdown; then
+# release 2.2, the metal-only change on release 2.1's final database, and the same for it
+# (veto.mk). It fails when either sign-off fails or any own check is over its limit.
+# SIGNOFF_FLAGS=--release applies the release bars to both.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; mkdir -p build; \
 	signoff run signoff/ptt_chip.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: release 2.1 passed"; else echo "make signoff: release 2.1 FAILED"; fi; \
+	$(MAKE) --no-print-directory veto-signoff || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: passed"; else echo "make signoff: FAILED"; fi; exit $$status
 
 # Sign-off's DRC with the kit's extra rules on the sealed GDS, outside the verdict; the
@@ -208,9 +212,12 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/ptt_chip.toml -D build=$(BUILD) --early $(RESULTS)/3_place.odb
 
-# Continuous integration: function checks first, then the flow through placement
+# Continuous integration: function checks of releases 2.1 and 2.2 first, then the flow through placement
 ci:
 	signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory veto-src
+	signoff run signoff/ptt_chip_veto.toml --only lock,design,bench,coverage,mutants --out build/signoff/ptt_chip-veto-ci
+	$(MAKE) --no-print-directory veto-bench-bad veto-sram-bad
 	$(MAKE) --no-print-directory proofs proofs-bad
 	$(MAKE) --no-print-directory ci-flow check-floorplan-bad early tmr-check tmr-check-bad macro-regs macro-regs-bad \
 	  spare-check spare-check-bad
@@ -361,3 +368,7 @@ include paths.mk
 include regs.mk
 include trialpaths.mk
 include spares.mk
+include veto.mk
+include gds_layers.mk
+include veto_bench.mk
+include lane_slip.mk

@@ -217,8 +217,19 @@ foreach sink $sinks {
 }
 
 # Every register clock pin must hang from one of the six trees
-# Leave out the spare flops, whose cluster gate is tied off
-set registers [llength [lsearch -all -inline -not -glob [lmap pin [all_registers -clock_pins] {get_full_name $pin}] spare_*]]
+# A spare flop counts once a metal change has opened its cluster gate; the others see no clock.
+set registers 0
+set spares_clocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    lappend spares_clocked [get_full_name $pin]
+  }
+  incr registers
+}
+puts "INFO $mode: [llength $spares_clocked] spare flops clocked[expr {[llength $spares_clocked] ? ": [lsort $spares_clocked]" : ""}]"
 set reached [llength [lsort -unique [lmap sink $sinks {lindex $sink 0}]]]
 result [expr {$reached == $registers}] "$mode: $reached of $registers register clock pins reached from the clock pads"
 foreach tree [dict keys $insertions] {

@@ -175,6 +175,21 @@ proc net_name {iterm} {
 
 # Check each cluster
 set complete 0
+
+# Spare cells that a metal change uses, one name a line
+set used [dict create]
+set used_problems [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) != ""} {
+  if {![file isfile $::env(SPARE_USED)]} {
+    result 0 "spare_check: $::env(SPARE_USED) is missing"
+    finish
+  }
+  set channel [open $::env(SPARE_USED)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set used [lindex $name 0] 1
+  }
+  close $channel
+}
 set centres {}
 foreach index [lsort -integer [dict keys $clusters]] {
   set cells [dict get $clusters $index]
@@ -301,13 +316,28 @@ foreach index [lsort -integer [dict keys $clusters]] {
     set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
   lappend centres [list [expr {$x_sum / [llength $cells]}] [expr {$y_sum / [llength $cells]}]]
-  if {[llength $problems] == 0} {
+
+  # Set aside what a metal change did to the cells it uses
+  set kept {}
+  foreach problem $problems {
+    regexp {^(spare_\d+_[a-z0-9]+)} $problem -> cell
+    if {[info exists cell] && [dict exists $used $cell]} {
+      dict incr used_problems $cell
+    } else {
+      lappend kept $problem
+    }
+    unset -nocomplain cell
+  }
+  if {[llength $kept] == 0} {
     incr complete
   } else {
-    result 0 "cluster $index: [join [lrange $problems 0 5] {; }]"
+    result 0 "cluster $index: [join [lrange $kept 0 5] {; }]"
   }
 }
 result [expr {$complete == [dict size $clusters]}] "$complete of [dict size $clusters] spare clusters complete"
+if {[dict size $used] > 0} {
+  puts "INFO [dict size $used] spare cells used by a metal change, [dict size $used_problems] of them rewired: [lsort [dict keys $used_problems]]"
+}
 
 # Keep the spares out of the fences
 set fenced {}
