@@ -68,6 +68,7 @@ veto-route:
 	  $(MAKE) --no-print-directory veto-route-pass VETO_PASS=$$pass || exit 1; \
 	done
 	@grep -q "^veto_route: 0 router violations" $(VETO_LOGS)/6_0_veto_route.log || { echo "veto: router violations remain"; exit 1; }
+	@grep -q "^veto_route: 0 antenna violations" $(VETO_LOGS)/6_0_veto_route.log || { echo "veto: antenna violations remain"; exit 1; }
 
 veto-route-pass:
 	@VETO_BASE_DB=$(abspath $(VETO_BASE_DB)) VETO_MIN_LAYER=$(VETO_MIN_LAYER) VETO_ROUTE_ITERATIONS=$(VETO_ROUTE_ITERATIONS) $(ORFS) FLOW_VARIANT=veto run RUN_SCRIPT=$(abspath flow/eco_veto_route.tcl) \
@@ -104,14 +105,15 @@ $(VETO_RESULTS)/6_final.odb: $(VETO_STAMPS)/eco
 	@grep "^final" $(VETO_LOGS)/6_report.log
 	$(MAKE) --no-print-directory flow-timing TIMED_RESULTS=$(VETO_RESULTS) FLOW_TIMING=$(VETO_REPORTS)/flow_timing
 
-# Seal ring and fill, as for release 2.1
+# Seal ring and fill, as for release 2.1, with release 2.1's front-end fill
 $(VETO_STAMPS)/gds: $(VETO_STAMPS)/eco FORCE
 	@$(BACKEND_STAMP) $@ --after $< --files $(wildcard scripts/seal_fill.*)
 
 veto-gds: $(VETO_RESULTS)/6_final_sealed.gds
-$(VETO_RESULTS)/6_final_sealed.gds: $(VETO_STAMPS)/gds | $(VETO_RESULTS)/6_final.odb
+$(VETO_RESULTS)/6_final_sealed.gds: $(VETO_STAMPS)/gds | $(VETO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_sealed.gds
 	@echo "veto: seal ring and fill"
-	scripts/seal_fill.sh $(VETO_RESULTS)/6_final.gds $(VETO_RESULTS)/6_final.def $@ > $(VETO_LOGS)/7_seal_fill.log 2>&1; \
+	scripts/seal_fill.sh $(VETO_RESULTS)/6_final.gds $(VETO_RESULTS)/6_final.def $@ $(ECO_RESULTS)/6_final_sealed.gds \
+	  > $(VETO_LOGS)/7_seal_fill.log 2>&1; \
 	  status=$$?; grep "^gds" $(VETO_LOGS)/7_seal_fill.log; exit $$status
 
 # Release 2.2's own checks

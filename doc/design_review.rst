@@ -194,3 +194,53 @@ The findings below concern the balanced clock tree, the setup margin and the spa
      - minor
      - The gate branch is built again after the tree, three levels of buffers with at most 8 loads each, so that no later split adds a buffer ahead of the registers, and every free rising-edge register gets one buffer stage, since the extracted free tree runs about 0.2 ns faster than its estimate. The falling-edge insertion is measured after each change. The 0.25 ns target is still missed (0.467 ns in the release run) and stands in ``tb/pending``.
      - ``make clock-report`` at every corner on the trial tree and on the routed chip, with its ``TARGET`` lines
+
+Release 2.2: candidate veto after a BC phase error
+---------------------------------------------------
+
+The findings below concern the candidate veto of release 2.2 and its metal-only change (specification, section Candidate veto after a BC phase error). The last column names the tests and runs that cover each finding. Their results are in the run record Release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A count whose gates open on the phase-0 decode is never loaded. After a late slip the flag is high only in the cycle after the reload, in which the phase is 2, and the same holds for an early slip, so a gate opened two cycles later misses it.
+     - serious
+     - The count's cluster gates open on the existing phase-2 decode, which is high in exactly the flag cycle, and the patched RTL loads and counts under the same enable.
+     - The testbench runs with early and late slips, each checked at the first vetoed BC, on the RTL and both netlists (sign-off ``bench`` and ``gatesim``). Sign-off ``equiv`` proves the gate enable against the RTL's load condition
+   * - V2
+     - Candidates already past the tower candidate are not vetoed, and the slip itself repeats or drops one. After an early slip the DDR output loads its held word a second time, and the latency buffer writes one candidate into two entries, or drops one after a late slip. A count loaded by the flag reaches the candidate two cycles later.
+     - serious
+     - The window starts at the first candidate load after the flag. The words already past it keep release 2.1's behaviour, which the specification states and the model reproduces.
+     - The testbench compares every candidate around each slip with the model, the repeated and dropped words included, and ``make veto-bench-bad`` fails on a model without the veto
+   * - V3
+     - A slip changes much more than the candidates. After a late slip the BCID and the latency-buffer write address step twice in one BC, one downlink nibble is taken twice, and the forwarded clocks have one long BC, so a testbench that expects release 1.1's behaviour fails whatever the veto does.
+     - serious
+     - The specification states what each output does after a slip and for how long. The model follows it, and the testbench holds each other check off only for its stated interval. The slips go into existing runs, since sign-off allows twelve.
+     - The runs with slips pass on the RTL and the netlists, and fail on a model without the veto (``make veto-bench-bad``)
+   * - V4
+     - Rerouting can take away hold that a metal-only change cannot repair. The detailed router also moves neighbouring nets and clock trunks, and release 2.1 has only +0.053 ns of hold at the fast corner.
+     - serious
+     - The changed nets are routed in a scratch session in which every other net is held as special wiring, patches included, and only their wiring is spliced into the patched database (``flow/eco_veto_route.tcl``, ``scripts/veto_splice.py``). Where a first pass leaves violations against a held neighbour, a second pass releases that neighbour. Hold is repaired only with spare cells, antennas only by a change of layer.
+     - Sign-off's ``frozen`` figures and ``slack`` at every corner, ``antenna`` and ``routing``, and ``make veto-nets``, which lists every rerouted net against the touched ones
+   * - V5
+     - The spare flops' clock arrival is unknown, because timing sees them unclocked while their gate's enable is tied low.
+     - minor
+     - The arrival is read on a scratch copy of release 2.1's database with the candidate gates opened, before the clusters are chosen (``scripts/veto_readings.tcl``).
+     - ``make clock-report`` on the patched chip, which counts the clocked spare flops
+   * - V6
+     - The limiting class was named wrongly, and a veto on a net that selects no candidate would leave latency-buffer word 2 at the winner or change ``MAP_DATA`` readback.
+     - minor
+     - The veto goes only on the ``D`` inputs of the eight ``cand_tower`` registers, and the slack at each insertion point is read from release 2.1's database first.
+     - The readings and the worst paths through the new logic in each mode and corner (``make veto-paths``) in the run record
+   * - V7
+     - The count is not scanned, so in scan capture its value is unknown and would reach the candidate through the veto gates.
+     - minor
+     - One spare gate holds the veto off while ``test_mode`` is high, so only the count itself is untested by scan.
+     - The specification lists the count as untested by scan, and sign-off ``equiv`` compares the chip with ``test_mode`` held at 0

@@ -3,6 +3,15 @@ Savonlinna-PTT integration notes
 
 Savonlinna-PTT is delivered as a complete die, ``ptt_chip``, 4092.00 x 1277.64 um, with its own pad ring and seal ring. These notes give what you need to place it on a board and bring it up. The behaviour at the ports and registers is defined in the specification (Savonlinna-PTT interface), and the pad ring, clocking and budgets are derived in the Savonlinna-PTT implementation plan. Figures that were measured name the run that gave them. They come from the signed-off chip of release 1.0 (``runs/release.rst``) unless a section names another release.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the candidate veto after a BC phase error (specification, section Candidate veto after a BC phase error). For 18 BC after a phase error, that is after ``STATUS`` bit 8 sets, the chip sends no candidate (0xFFF on ``trg_d``) and writes candidate 0xFFF and tower 0xFF into the latency buffer. Nothing else changes at the ports and registers, and release 2.1's behaviour after a slip, which the specification states in section Outputs after a slip, stays as it was. Treat the 18 BC after a phase error as empty, send nothing on the downlink around a suspected slip, and send a BCR after a late slip.
+
+Release 2.2 is a metal-only change of release 2.1. Every cell keeps its master, name and place, fill cells included, and only the wiring on Metal1 to Metal5 and their vias changes. The die, pad ring, pinout, pad cells, port budgets and views stay release 2.1's, so the package, bonding diagram and board stay as they are, and ``doc/pinout.csv`` still applies. The fab remakes only the masks that ``make gds-layers`` lists as differing from release 2.1's GDS: Metal1 to Metal5 and Via1 to Via4, their drawn shapes and, on Metal2 to Metal5, their fill. Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay release 2.1's masks.
+
+The count is five spare flops behind their cluster gates, which now open on the phase-2 decode. They are not scan cells and are on no scan chain, so scan does not test them, and the scan patterns of release 2.1 still apply. The veto is held off in test mode. The change and its figures are in the run record Release 2.2.
+
 Release 2.1
 -----------
 
@@ -49,7 +58,7 @@ The logic cells and ties carry the database's do-not-touch flag, which the resiz
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change rewires spare cells of the routed chip and leaves every cell where it is. Work on the final database, ``6_final.odb`` of the ECO results (``build/flow/results/ihp-sg13g2/ptt_chip/eco``), in this order:
+A metal-only change rewires spare cells of the routed chip and leaves every cell where it is. Release 2.2 is one (``flow/eco_veto.tcl``, ``flow/eco_veto_route.tcl``, run record Release 2.2), and it showed two things to allow for. The spare outputs were never routed, and the Metal2 of other nets passes over about half of them, so a new wire cannot reach them: count the free via landing points on each output first (``scripts/spare_access.py``) and use only those with enough. The detailed router also moves the wires of neighbouring nets and clock trunks, so route the changed nets in a session of their own, read from the DEF, with every other net held as special wiring (its patches too), and copy their wiring into the patched database. Where that leaves a violation against a held neighbour, release that neighbour and route again. Work on the final database, ``6_final.odb`` of the ECO results (``build/flow/results/ihp-sg13g2/ptt_chip/eco``), in this order:
 
 #. Choose the spares of the clusters nearest the logic you change.
 #. Clear the do-not-touch flag on each spare cell you use (``$inst setDoNotTouch 0``). The database refuses to disconnect or delete a cell that carries it (ODB-0370 and ODB-0362).

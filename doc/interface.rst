@@ -12,6 +12,8 @@ Release 2.0 is a new RTL version and is built again from synthesis. Its sources 
 
 Release 2.1 keeps release 2.0's function, cycle for cycle at every port in normal operation, with the same difference after a BC phase slip (section Clock gating). Its RTL changes are for setup margin only, with their reasons in release 2.0's worst-path record and the trial of release 2.1 (run record Release 2.1 trial): each latency-buffer and derandomizer macro has its own control registers, and the L1 queue forms the same latency-buffer read address ahead of its start decision (implementation plan, section Margin recovery and spare cells). The chip also holds spare cells without function (section Spare cells). The testbench, the reference model and the SRAM model stay release 1.1's and locked. The RTL of release 2.1 is frozen as it stands at commit e5895cc, after its first full pass; no RTL file changed up to the release commit 49564b7.
 
+Release 2.2 adds the candidate veto after a BC phase error (section Candidate veto after a BC phase error) as a metal-only change of release 2.1. Its RTL, testbench, reference model and 512 x 32 SRAM model are release 2.1's with the patches ``eco/veto_rtl.patch`` and ``eco/veto_bench.patch``, which ``make veto-src`` applies to copies in ``build/veto_src``. The files in ``rtl/``, ``tb/`` and ``model/`` stay release 2.1's, and release 2.1's testbench stays as released.
+
 Clocks and cycle numbering
 --------------------------
 
@@ -407,3 +409,166 @@ Release 2.1 holds 45 clusters of 20 spare cells spread over the standard-cell ar
      - Drives the net ``spare_<n>_high`` to the two ``RESET_B`` pins
 
 The cluster gate never opens, in normal operation or in shift mode, so the spare flops are never clocked. They are plain flops, not scan cells, and are on no scan chain. The spare gates come in addition to the gates of section Clock gating.
+
+Candidate veto after a BC phase error (release 2.2)
+---------------------------------------------------
+
+A BC phase error means that a ``bc_clk`` edge reached the core in the wrong phase. The core reloads its phase counter to 2 and sets ``STATUS`` bit 8, and one BC lasts 2 core cycles (an early slip) or 4 (a late slip). Hits that are in the deskew lines or in the forming window at that moment leave them at times counted in the old phase, so the candidates formed from them can be false or lost. Release 2.1 sends such candidates as valid. Release 2.2 sends no candidate instead, for a window of ``VETO_BC`` = 18 BC.
+
+The internal flag ``phase_error`` is high for one core cycle, the cycle after the reload, in which the phase is always 2. A 5-bit count is loaded with ``VETO_BC`` in that cycle and counts down by one in each later phase-2 cycle, down to zero. While the count is not zero, every load of the tower candidate (in phase 1 of each BC) takes 0xFF, as if no tower had fired. The window therefore starts at the first candidate load after the flag, in the BC after the flag, and covers 18 loads. A second error reloads the count to 18, and ``rst_n`` clears it. The veto is held off while ``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Tower candidate, in the 18 loads after a phase error
+     - Winner, or 0xFF when no tower fired
+     - 0xFF
+   * - Candidate word on ``trg_d`` and in latency-buffer word 1, for those BCs
+     - From the winner's map entry, or 0xFFF
+     - 0xFFF
+   * - Winning tower in latency-buffer word 2, for those BCs
+     - Winner, or 0xFF
+     - 0xFF
+   * - Words already past the tower candidate when the error is flagged
+     - As described below
+     - As release 2.1
+   * - ``STATUS`` bit 8, every other register and output
+     - 
+     - Unchanged
+
+The window length follows from the deskew depth (36 thirds), the forming window and the pipeline. Number the BCs from the slip on, in the new phase, so that the flag cycle is phase 2 of BC *f*, core cycle *e* = 3\ *f* + 2 (BC *f* is BC *S* of section Outputs after a slip below).
+
+#. The deskew lanes agree with release 1.1's from 38 cycles after the last phase error, that is ``DESKEW_TAPS`` + 2 (``make lane-slip-proof``, proved at 36 and 31 taps, with a counterexample at 37 cycles). A hit reaches the forming logic 2 cycles after its deskewed time, so the last deskewed time that can differ is *e* + 35, in deskewed BC *f* + 12. The last hit read in the old phase, at a delay of 36, leaves release 1.1's line at that same time.
+#. A logical pad fires at *s* from hits at *s* to *s* + 2, and its 2 thirds of history carry a changed fire 2 thirds further. A tower fires at the earlier of its two fires. The last fire and tower that can differ are at *e* + 37, in deskewed BC *f* + 13.
+#. The tower candidate of deskewed BC *n* is loaded in phase 1 of BC *n* + 4. The last load that can differ is in BC *f* + 17.
+#. The load in BC *f* + *k* sees the count 18 - (*k* - 1) and is vetoed for *k* = 1 to 18. Covering BC *f* + 17 needs a window of 17, so 18 leaves one BC of margin, and it would still cover a lane agreement of up to 43 cycles.
+
+The history rule can carry a changed fire further while a pad starts a coincidence in at least one of every two thirds. The window covers such a run up to deskewed time *e* + 42, and no fixed window covers a longer one.
+
+The design never reads and writes one SRAM macro in the same core cycle. The release 2.2 testbench stops a run in which a 512 x 32 macro sees both its read and write enable at one clock edge.
+
+The five count registers are spare flops, not scan cells, and are on no scan chain, so scan does not test them. With ``test_mode`` high the count cannot reach the candidate, so it is no unknown source in scan capture. Equivalence with the RTL is proved with ``test_mode`` and ``scan_en`` low.
+
+Release 2.2 is made as a metal-only change of release 2.1: every cell keeps its master, name and place, the fill included, and the count and the veto are wired from release 2.1's spare cells (section Spare cells). The pinout, the pad cells and the port timing are release 2.1's. The RTL, testbench and model of release 2.2 are release 2.1's with the patches in ``eco/``, and ``rtl/``, ``tb/`` and ``model/`` stay release 2.1's.
+
+Outputs after a slip
+~~~~~~~~~~~~~~~~~~~~
+
+A BC phase slip moves ``bc_clk`` against ``core_clk`` by one core period for good: from some edge on, every ``bc_clk`` edge comes one core period early (an early slip, the same as two periods late) or one core period late (a late slip). Call the BC whose starting edge moved BC *S*. The core sees the moved edge one cycle later and reloads its phase counter to 2 in that cycle, which raises ``phase_error`` for one cycle and sets ``STATUS`` bit 8. Counted from its phase-0 cycle, BC *S* therefore has two core cycles, phases 0 and 2, after an early slip, and four, phases 0, 1, 2 and 2, after a late one, with ``phase_error`` in its last cycle. BC *S*\ +1 starts at the moved edge, and so does every later BC. In this section BC *S* starts where it would have started without the slip. The ``bc_clk`` edge of BC *S* comes in the last cycle of BC *S*\ -1 after an early slip and in the second cycle of BC *S* after a late one, and the downlink nibble captured at that edge is the nibble of BC *S*.
+
+The behaviour below was measured by simulation of the RTL of release 2.1 with ``eco/veto_rtl.patch``. The runs named are:
+
+- T1: the workload run, seed 1, with an early slip in BC 9000 and a late slip in BC 9500 placed by hand, internal signals traced;
+- T2: a run that places L1 accepts, a BCR and configuration packets by hand in and around slips, seed 1, and reads ``CHIP_ID`` with an early or a late slip in the BC of the readback's address byte or first data byte;
+- T3: the forming run with ``+slips=6``, seed 2, without realigning the links first;
+- T4: a run that fires towers in deskewed BCs *S*\ -5 and *S*\ -4 of a late slip in BC 6616 and an early slip in BC 6696, seed 1, pins traced;
+- B1, B2: the bench's workload and forming runs with slips (``+test=workload ... +slips=12 +slip_pair +veto_check`` and ``+test=forming +slips=6 +veto_check``), seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output or register
+     - Early slip in BC *S*
+     - Late slip in BC *S*
+     - Until
+     - Shown by
+   * - Phase counter, ``phase_error``
+     - Phases 0, 2 in BC *S*, flag in its second cycle
+     - Phases 0, 1, 2, 2 in BC *S*, flag in its fourth cycle
+     - End of BC *S*
+     - T1
+   * - ``STATUS`` bit 8
+     - Set in BC *S*
+     - Set in BC *S*
+     - A write of 1 to bit 8, or ``rst_n``
+     - B1 (``STATUS`` read every 1000 BC)
+   * - Candidate on ``trg_d``
+     - The word of deskewed BC *S*\ -5 is on ``trg_d`` in BC *S* and again in BC *S*\ +1, where the DDR output loads the held candidate a second time. ``trg_clk`` falls on its high half (below), so a receiver takes the high half twice in slot *S* and no word in slot *S*\ +1. Deskewed BC *S*\ -4 is loaded into ``cand_tower`` and replaced by the veto before its strobe, so it is never sent. Slots *S*\ +2 to *S*\ +19 carry 0xFFF
+     - Slots *S* and *S*\ +1 carry deskewed BCs *S*\ -5 and *S*\ -4 as usual. Slots *S*\ +2 to *S*\ +19 carry 0xFFF
+     - Slot *S*\ +19
+     - T1, T4 (0x2D3 taken as 0x2CB), B1, B2
+   * - ``trg_clk``, ``rdo_clk``
+     - Rise one core period into BC *S* and fall one core period into BC *S*\ +1 instead of two and a half, since the falling register misses its phase-1 enable. No rising edge in BC *S*\ +1; rising edges come 3 and 5 core periods apart
+     - BC *S* is four core periods long. The edges come one and two and a half core periods into it, as in every BC
+     - End of BC *S*\ +1
+     - T1, T4
+   * - Data timing of ``trg_d``, ``rdo_d``
+     - Changes at the start and the middle (1.5 core periods) of the two-cycle BC *S*
+     - The high half of slot *S*\ +1 leaves at the second phase 2, three core periods into BC *S*, one core period before BC *S*\ +1 starts
+     - End of BC *S*
+     - T4
+   * - Readout stream
+     - Slot *S* carries the high nibbles of the bytes of BCs *S* and *S*\ +1, slot *S*\ +1 none: the stream is one byte short
+     - The byte due in BC *S*\ +1 is never sent and the bytes after it come one BC early
+     - End of BC *S*\ +1; a packet in flight loses its framing
+     - T2: readback B7 00 50 54 received as B7 05 54 (early) and B7 00 54 (late)
+   * - Downlink nibble
+     - The nibble of BC *S* reaches no phase-1 slot: its L1A, FRAME and DATA bits are lost and its BCR acts. A frame across BC *S* is one bit short and sets the packet error
+     - The nibble of BC *S*\ -1 is taken again in BC *S*: its L1A gives a second accept with the next L1ID, its BCR acts again and its frame bit is repeated. The nibble of BC *S* is lost
+     - End of BC *S*
+     - T2: accepts in BCs *S*\ -1 and *S* of an early slip gave one event, a BCR in BC *S* of an early slip gave BCID 0 from BC *S*\ +1, an accept in BC *S*\ -1 of a late slip two, an accept in BC *S* of a late slip none; ``STATUS`` 0xF300 after a read frame across an early slip; a BCR in BC *S*\ -1 of a late slip gave BCID 0 in BCs *S* and *S*\ +1
+   * - BCID
+     - Unchanged
+     - Counts twice in BC *S*: the latency-buffer entries from BC *S* on carry the front end's BCID plus one, entry *S* that of BC *S*\ -1 plus two
+     - Next BCR
+     - T1 (BCID 1297 in BC 9500, 1299 in BC 9501), B1
+   * - Latency-buffer write address
+     - Unchanged
+     - Counts twice in BC *S*: entries from BC *S*\ -5 on are written one address on, and the address of entry *S*\ -5 keeps what it held one turn (512 BC) before
+     - ``rst_n``
+     - T1 (address 268 in BC 9500, 270 in BC 9501), B1
+   * - L1 windows
+     - Unchanged
+     - An accept after BC *S* takes its window from the stepped count: an entry of BC *S*\ -7 or earlier reads as the entry one BC later, and entry *S*\ -6 as what its address held 512 BC before. Entries from *S*\ -5 on read as specified
+     - Accepts up to BC *S*\ -6 + ``L1_LATENCY`` + ``L1_WINDOW``
+     - B1 (83 entries around slips read, 51 of them moved by a late slip)
+   * - Latency-buffer candidate and tower
+     - Entry *S*\ -4 repeats the candidate and tower of entry *S*\ -5, since BC *S* has no strobe. Entries *S*\ -3 to *S*\ +14: 0xFFF and 0xFF
+     - Entry *S*\ -5 carries those of entry *S*\ -4, since the stage is loaded at both phase-2 cycles. Entries *S*\ -3 to *S*\ +14: 0xFFF and 0xFF
+     - Entry *S*\ +14
+     - B1, B2 (accepts on entries *S*\ -6 to *S*\ -4 after every slip)
+   * - Latency-buffer hits
+     - Unchanged
+     - Unchanged
+     -
+     - B1, B2
+   * - Link FIFO reads, ``LNK_FILL``
+     - One read per BC. The read of BC *S* comes two core cycles after that of BC *S*\ -1, and ``LNK_FILL`` reads one lower
+     - One read per BC, four core cycles after that of BC *S*\ -1. ``LNK_FILL`` reads one higher
+     - For good; each slip moves the reads against the link clocks
+     - T3: fill of link 0 from 6 to 5 at an early slip, back to 6 at a late one; with ``RD_BCID`` at its reset value link 2's FIFO overflowed (``STATUS`` 0xF104)
+   * - Deskew lanes, logical pads, towers
+     - Hits read up to BC *S* can leave the lanes at other thirds, up to deskewed BC *S*\ +12. No winner is loaded in BC *S*, and the collection of deskewed BC *S*\ -3 is lost
+     - Hits read before BC *S* can leave the lanes at other thirds, up to deskewed BC *S*\ +12
+     - Deskewed BC *S*\ +14, inside the veto
+     - B1, B2 (every candidate from deskewed BC *S*\ +15 on as specified); B2 on release 2.1's RTL for the lost collection
+
+Without the veto, release 2.1 sends in slot *S*\ +2 the candidate of deskewed BC *S*\ -4 after an early slip, because the first ``cand_tower`` load after the flag takes the winner of the BC before once more, and that of deskewed BC *S*\ -3 after a late slip. The bench's veto checks fire a tower there. In B2, slot *S*\ +2 carries 0xFFF after the early slip in BC 13726 and the late slip in BC 13533, where the same run on release 2.1's RTL sends 0x697 and 0xDC6.
+
+The link FIFOs keep their fill only to within one entry of a slip, so ``RD_BCID`` must leave margin for it (section Hit links). The downlink and the readout lose or repeat a nibble and a byte at a slip and do not recover the framing of a packet in flight. The system should send nothing on the downlink around a suspected slip, and a BCR after a late slip.
+
+Testbench after a slip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's model follows the table above, so no output comparison is held off. The bench holds back stimulus instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or stimulus
+     - After a slip in BC *S*
+   * - Every trigger slot
+     - Compared with the model, vetoed slots included. Slot *S* of an early slip is expected to carry the high half twice and slot *S*\ +1 no word
+   * - Veto checks (``+veto_check``)
+     - A tower fired where release 2.1 would send a candidate: at the first vetoed load after an early and after a late slip, at the last vetoed load (deskewed BC *S*\ +14) and at the first load after the veto (*S*\ +15). Noise is off and no other track comes within three BC of the fired BC
+   * - Forwarded clocks and data timing
+     - Compared with the places in the table
+   * - Readout bytes, latency-buffer entries, registers
+     - Compared, with the BCID, the write address, the candidate stages and ``STATUS`` bit 8 as in the table
+   * - Downlink frames, L1 accepts, BCR
+     - Held back from the BC at which the bench decides to slip until the end of BC *S*\ +3 (of the second slip of a pair). The bench decides at a random BC and waits, at most 3000 BC, until the readout is idle and no accept is queued; *S* is then 6 BC on, or 44 with a veto check. Each interval is printed as it starts and ends. In B1 the downlink was held back in 691 BC over 12 slips, in B2 in 410 BC over 6 slips
+   * - Tracks
+     - Go on through every slip

@@ -768,3 +768,12 @@ Method
 ~~~~~~
 
 Each change is first run as a trial, as for release 2.0: synthesis, placement with the spare cells and the clock tree with both gate-feed passes and their repairs. The trial tree is judged with ``make clock-report`` at every corner, ``make trial-paths`` (the worst paths of the trial database in both modes at the slow and fast corners, with the clock gate enables as a group of their own) and ``make trial-power``. The trial's worst paths give the reason for each RTL change (run record Release 2.1 trial). The full run to the routed chip and its sign-off with the release bars follow, and their figures are in the run record Release 2.1. ``make macro-regs`` and ``make spare-check`` run with the own checks and in CI, where the spare check reads the placed database. The floorplan keeps ``CORE_HEIGHT`` = 582.12 as in release 2.0.
+
+Candidate veto after a BC phase error (release 2.2)
+---------------------------------------------------
+
+After a BC phase error the hits in the deskew lines leave them at times counted in the old phase, so the candidates formed from them can be false or lost. Release 2.2 sends no candidate for 18 BC after the error (specification, section Candidate veto after a BC phase error). The window follows from the lane proof: the release 2.x lanes agree with release 1.1's 38 cycles after the last error (``make lane-slip-proof``), so the last deskewed BC that can differ is the twelfth after the flag, its fires and towers reach the thirteenth, and its candidate is loaded four BC later. A window of 17 loads covers that, and 18 leaves one BC.
+
+The veto is a metal-only change of release 2.1, made from its spare cells on its final database. It needs five flops, about 16 gates for the count and 8 gates in front of the ``cand_tower`` registers, whose inputs have over 6 ns of setup slack. The count's cluster gates open on the existing phase-2 decode, which is high in exactly the cycle in which the error is flagged. Since about half of the spare outputs lie under other nets' Metal2 and cannot be reached, the cells are chosen by the free via landing points on their outputs, nearest cluster first, and the change spreads over 11 clusters. The changed nets are routed in a scratch session with every other net held as special wiring, and their wiring is copied back, so that the clock tree and the neighbours keep their wires. A neighbour is released only where the router cannot clear a violation against it. Hold can only be mended with spare buffers, and antennas only by jumpers to a higher layer, since no diode can be added.
+
+The change is proved with its own sign-off configuration, which keeps every cell of release 2.1 (``frozen``: ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``) and proves the chip equal to a fresh synthesis of the patched RTL. The front-end fill of release 2.1 is reused as it is, so that only the masks of Metal1 to Metal5 and Via1 to Via4 change (``make gds-layers``).

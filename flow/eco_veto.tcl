@@ -330,6 +330,32 @@ proc implement {function output clusters inputs} {
   error "eco_veto: no reachable spare cell for $output in clusters $clusters"
 }
 
+# Drive a spread net from a spare buffer, in the nearest cluster to its source that has one
+proc buffer {source output clusters} {
+  foreach cluster $clusters {
+    set cell [free_cell $cluster buf8 X]
+    if {$cell == "NULL"} {
+      continue
+    }
+    dict set ::used [$cell getName] $output
+    wire $cell A [net $source]
+    wire $cell X [net $output]
+    puts "eco_veto: $output = buffer of $source in [$cell getName]"
+    return [net $output]
+  }
+  error "eco_veto: no reachable spare buffer for $output in clusters $clusters"
+}
+
+# The cell that drives a new net
+proc source_cell {name} {
+  foreach iterm [[net $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco_veto: $name has no driver"
+}
+
 # Clusters by distance from a cell
 proc by_distance {inst clusters} {
   lassign [$inst getLocation] x y
@@ -417,14 +443,17 @@ implement nor veto_zero01 $near [list $c0 $c1]
 implement and veto_zero012 $near [list [net veto_zero01] $n2]
 implement nand veto_any0123 $near [list [net veto_zero012] $n3]
 implement nor veto_zero $near [list [net veto_any0123] $c4]
-implement nor veto_step $near [list $flag_net [net veto_zero]]
+# The step and the veto reach loads in up to six clusters, over the slew limit from a small gate
+implement nor veto_step_source $near [list $flag_net [net veto_zero]]
+buffer veto_step_source veto_step [by_distance [source_cell veto_step_source] $count_clusters]
 implement and veto_next\[0\] $near [list [net veto_step] $n0]
 implement and veto_next\[2\] $near [list [net veto_step] [net veto_decrement2]]
 implement and veto_next\[3\] $near [list [net veto_step] [net veto_decrement3]]
 
 # Veto, held off in test mode: pass = zero | test_mode
 set test_mode_net [nearest_leaf [lindex $flops 0] $test_mode_nets 1]
-implement or veto_pass $near [list [net veto_zero] $test_mode_net]
+implement or veto_pass_source $near [list [net veto_zero] $test_mode_net]
+buffer veto_pass_source veto_pass [by_distance [source_cell veto_pass_source] [concat $count_clusters $tower_clusters]]
 
 # Check fanout and drivers of every touched net
 set status 0

@@ -119,12 +119,27 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 global_route -congestion_report_file $::env(REPORTS_DIR)/veto_congestion.rpt -verbose
+
+# Antennas by a change of layer only: no diode can be added
+repair_antennas -jumper_only
 # The held wires reach their pins through Via1_YY, and a Via1_XY of a new wire beside one broke
 # the Metal2 spacing at the pin of a two-pin pair
 drt::detailed_route_set_default_via Via1_YY
 detailed_route -output_drc $::env(REPORTS_DIR)/veto_route_drc.rpt -verbose 1 -droute_end_iter $::env(VETO_ROUTE_ITERATIONS)
 set violations [drt::detailed_route_num_drvs]
+puts "veto_route: $violations router violations before antenna repair"
+check_antennas -report_file $::env(REPORTS_DIR)/veto_antenna.rpt
+
+# Jumpers again on the routed nets where a long run still breaks the ratio, then route them again
+for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  puts "veto_route: antenna round $round, [ant::antenna_violation_count] violations"
+  repair_antennas -jumper_only
+  detailed_route -output_drc $::env(REPORTS_DIR)/veto_route_drc.rpt -verbose 1 -droute_end_iter $::env(VETO_ROUTE_ITERATIONS)
+  set violations [drt::detailed_route_num_drvs]
+  check_antennas -report_file $::env(REPORTS_DIR)/veto_antenna.rpt
+}
 puts "veto_route: $violations router violations"
+puts "veto_route: [ant::antenna_violation_count] antenna violations"
 
 # Held nets in the remaining violations, for a second pass that releases them
 set neighbours [dict create]
@@ -143,6 +158,5 @@ set file [open $::env(RESULTS_DIR)/veto_neighbours.txt w]
 puts $file [join [dict keys $neighbours] \n]
 close $file
 puts "veto_route: [dict size $neighbours] held nets in the remaining violations"
-check_antennas -report_file $::env(REPORTS_DIR)/veto_antenna.rpt
 write_db $::env(RESULTS_DIR)/veto_scratch.odb
 puts "veto_route: done"

@@ -26,6 +26,7 @@ parser.add_argument("command", choices=["fill", "report"])
 parser.add_argument("input")
 parser.add_argument("output", nargs="?")
 parser.add_argument("--die", nargs=4, type=float, help="die box in um, for the density report")
+parser.add_argument("--reuse", help="sealed GDS whose front-end fill is taken as it is, for a metal-only change")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -68,8 +69,23 @@ if args.command == "fill":
     tile = layout.create_cell("ptt_fill_activ_gatpoly")
     tile.shapes(layout.layer(1, 22)).insert(db.Box(um(0.8), um(0.8), um(4.2), um(4.2)))
     tile.shapes(layout.layer(5, 22)).insert(db.Box(um(0.4), um(0.4), um(4.6), um(4.6)))
-    footprint = db.Box(0, 0, um(5.0), um(5.0))
-    top.fill_region(area, tile.cell_index(), footprint, db.Point(0, 0))
+    if args.reuse:
+        # Take the tiles of the base release as they are: the via cells of new wires would
+        # otherwise move tiles, and a metal-only change keeps every base layer
+        base = db.Layout()
+        base.read(args.reuse)
+        base_tile = base.cell("ptt_fill_activ_gatpoly")
+        if base_tile is None or base.dbu != layout.dbu:
+            sys.exit(f"gds: {args.reuse} has no front-end fill to reuse")
+        for inst in base.top_cell().each_inst():
+            if inst.cell_index == base_tile.cell_index():
+                array = inst.cell_inst.dup()
+                array.cell_index = tile.cell_index()
+                top.insert(array)
+        print(f"gds: front-end fill taken from {args.reuse}")
+    else:
+        footprint = db.Box(0, 0, um(5.0), um(5.0))
+        top.fill_region(area, tile.cell_index(), footprint, db.Point(0, 0))
     count = sum(inst.cell_inst.size() for inst in top.each_inst() if inst.cell_index == tile.cell_index())
     print(f"gds: front-end fill, {count} tiles in {area.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
     layout.write(args.output)

@@ -5,6 +5,7 @@ set -e
 input=$1
 def=$2
 output=$3
+reuse=${4:-}
 work=$(dirname "$output")/seal_fill
 mkdir -p "$work"
 
@@ -27,7 +28,12 @@ klayout -n sg13g2 -zz -r "$kit_scripts/sealring.py" -rd input="$input" \
 
 # Fill Activ and GatPoly in tiles outside the cells
 # The kit's filler flattens every cell for this step, which had not ended after half an hour on a smaller die.
-python3 scripts/seal_fill.py fill "$work/sealed.gds" "$work/front_end.gds"
+# A metal-only change takes the front-end fill of its base release, the fourth argument
+if [ -n "$reuse" ]; then
+  python3 scripts/seal_fill.py fill "$work/sealed.gds" "$work/front_end.gds" --reuse "$reuse"
+else
+  python3 scripts/seal_fill.py fill "$work/sealed.gds" "$work/front_end.gds"
+fi
 
 # Fill the metals with the kit's filler
 echo "gds: metal fill"
