@@ -7,7 +7,7 @@ SPARE_DB ?= $(or $(wildcard $(FINAL_DB)),$(wildcard $(RESULTS)/4_cts.odb),$(RESU
 # Spare clusters complete, and one within 150 um of every site
 spare-check:
 	@mkdir -p $(CHECKS); SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) $(OPENROAD) -no_init -exit scripts/spare_check.tcl \
-	  > $(CHECKS)/spare_check.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^spare_check" $(CHECKS)/spare_check.log; exit $$status
+	  > $(CHECKS)/spare_check.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^INFO\|^spare_check" $(CHECKS)/spare_check.log; exit $$status
 
 spare-check-bad:
 	@mkdir -p $(CHECKS)

@@ -46,7 +46,7 @@ $(VETO_RESULTS)/1_2_yosys.v: $(VETO_STAMPS)/synth
 # session with every other net held as special wiring, and their wiring spliced back
 $(VETO_STAMPS)/eco: $(VETO_BASE_DB) FORCE
 	@$(BACKEND_STAMP) $@ --files flow/eco_veto.tcl flow/eco_veto_route.tcl scripts/spare_access.py scripts/veto_splice.py scripts/wire_shapes.py \
-	  $(ECO_RESULTS)/6_1_fill.sdc $(VETO_BASE_DB) --text "$(VETO_COUNT_CLUSTERS)" "$(VETO_TOWER_CLUSTERS)" $(VETO_MIN_LAYER) $(VETO_ROUTE_ITERATIONS)
+	  $(ECO_RESULTS)/6_1_fill.sdc $(VETO_BASE_DB) --text "$(VETO_COUNT_CLUSTERS)" "$(VETO_TOWER_CLUSTERS)" $(VETO_MIN_LAYER) $(VETO_MAX_LAYER) $(VETO_ROUTE_ITERATIONS)
 
 veto-connect:
 	@mkdir -p $(VETO_LOGS) $(VETO_REPORTS) $(VETO_RESULTS)
@@ -71,7 +71,7 @@ veto-route:
 	@grep -q "^veto_route: 0 antenna violations" $(VETO_LOGS)/6_0_veto_route.log || { echo "veto: antenna violations remain"; exit 1; }
 
 veto-route-pass:
-	@VETO_BASE_DB=$(abspath $(VETO_BASE_DB)) VETO_MIN_LAYER=$(VETO_MIN_LAYER) VETO_ROUTE_ITERATIONS=$(VETO_ROUTE_ITERATIONS) $(ORFS) FLOW_VARIANT=veto run RUN_SCRIPT=$(abspath flow/eco_veto_route.tcl) \
+	@VETO_BASE_DB=$(abspath $(VETO_BASE_DB)) VETO_MIN_LAYER=$(VETO_MIN_LAYER) VETO_MAX_LAYER=$(VETO_MAX_LAYER) VETO_ROUTE_ITERATIONS=$(VETO_ROUTE_ITERATIONS) $(ORFS) FLOW_VARIANT=veto run RUN_SCRIPT=$(abspath flow/eco_veto_route.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_veto_route > /dev/null 2>&1; grep "^veto_route\|ANT\|GRT-0\|overflow" $(VETO_LOGS)/6_0_veto_route.log | head -20; \
 	  grep -q "^veto_route: done" $(VETO_LOGS)/6_0_veto_route.log || { grep -B2 -A3 "Error\|ERROR" $(VETO_LOGS)/6_0_veto_route.log | head -20; echo "veto: the routing failed"; exit 1; }
 	@cp $(VETO_LOGS)/6_0_veto_route.log $(VETO_LOGS)/6_0_veto_route_pass$(VETO_PASS).log
@@ -85,6 +85,7 @@ veto-splice:
 VETO_COUNT_CLUSTERS ?= 26 25 42 43 9 27 44 10 24 41 8 28
 VETO_TOWER_CLUSTERS ?= 43 44 26 27 42 25 9 10
 VETO_MIN_LAYER ?= Metal1
+VETO_MAX_LAYER ?= Metal3
 VETO_ROUTE_ITERATIONS ?= 20
 VETO_PASS ?= 1
 veto-access:

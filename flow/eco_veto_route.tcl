@@ -111,13 +111,15 @@ puts "veto_route: $held nets held as special wiring, $shapes shapes and $patches
 # Route the changed nets with the flow's layers and adjustments
 # Metal1 is open to these nets: the spare outputs were never routed, other nets' Metal2 passes
 # over some of them, and a path along Metal1 reaches them
-set_routing_layers -signal $::env(VETO_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Metal4 and Metal5 are left out: a wire that rises to them and comes down again leaves a long
+# lower-layer piece on a gate until the upper layer is made, which broke the antenna ratio on
+# three changed nets, and no diode can be added
+set_routing_layers -signal $::env(VETO_MIN_LAYER)-$::env(VETO_MAX_LAYER)
 if {$::env(VETO_MIN_LAYER) == "Metal1"} {
   set_global_routing_layer_adjustment Metal1 0.8
 }
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 global_route -congestion_report_file $::env(REPORTS_DIR)/veto_congestion.rpt -verbose
 
 # Antennas by a change of layer only: no diode can be added

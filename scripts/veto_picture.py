@@ -32,15 +32,17 @@ top = layout.top_cell()
 # Overlay the changed wires and the cells they reach on layers of their own
 wires = layout.layer(db.LayerInfo(1000, 0, "changed wires"))
 cells = layout.layer(db.LayerInfo(1001, 0, "cells on changed nets"))
+spares = layout.layer(db.LayerInfo(1002, 0, "spare cells used"))
 region = db.DBox()
 with open(shapes_path) as file:
     for line in file:
         kind, *values = line.split()
         box = db.DBox(*[float(value) for value in values])
-        top.shapes(wires if kind == "wire" else cells).insert(box)
-        region += box
+        top.shapes({"wire": wires, "cell": cells, "spare": spares}[kind]).insert(box)
+        if kind == "spare":
+            region += box
 
-# Render the region with the kit's colours, dimmed, and the overlay on top
+# Render the cell outlines faintly and the overlay on top, over the used clusters
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -50,18 +52,19 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = layout.top_cell()
 view.load_layer_props(platform + "/sg13g2.lyp")
 for layer in view.each_layer():
-    layer.transparent = True
-    layer.dither_pattern = 1
-for layer_index, colour, dither in ((cells, 0x2060ff, 1), (wires, 0xe00000, 0)):
+    layer.visible = layer.source_layer == 189
+    layer.frame_color = 0xc0c0c0
+    layer.fill_color = 0xf0f0f0
+for layer_index, colour, dither in ((cells, 0x909090, 1), (spares, 0xe000e0, 0), (wires, 0x0050ff, 0)):
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layer_index
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = dither
-    properties.width = 2
+    properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-region = region.enlarged(20.0, 20.0)
+region = region.enlarged(40.0, 40.0)
 view.zoom_box(region)
 height = int(width * region.height() / region.width())
 view.save_image(png_path, width, height)

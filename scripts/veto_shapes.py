@@ -27,6 +27,8 @@ with open(output_path, "w") as file:
             file.write(f"wire {x0 / dbu} {y0 / dbu} {x1 / dbu} {y1 / dbu}\n")
             count += 1
         for iterm in net.getITerms():
-            box = iterm.getInst().getBBox()
-            file.write(f"cell {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
+            inst = iterm.getInst()
+            box = inst.getBBox()
+            kind = "spare" if inst.getName().startswith("spare_") else "cell"
+            file.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
 print(f"veto_shapes: {count} wire shapes of {len(names)} nets")
