@@ -226,3 +226,23 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed
      - 33,056
      - 671,346
+   * - release 2.1 rebuilt for release 2.2 (``release_2_2.rst``, section Release 2.1 reference)
+     - e586b4f (clean clone, ``make gds NUM_CORES=14``), then ``signoff run signoff/ptt_chip.toml``
+     - GDS, whole sign-off (SIGNOFF PASS, 30 passed), own checks, power breakdown; final database byte-identical to the release run's
+     - +0.367 (func, sign-off, slow)
+     - 0
+     - func +0.054, shift +0.053 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed
+     - 33,056
+     - 671,346
+   * - release 2.2, staged (``release_2_2.rst``)
+     - d082d83's flow on the build above (``make veto-gds NUM_CORES=14``, ``signoff run signoff/ptt_chip_veto.toml --record``)
+     - Metal-only change from spare cells, scratch routing of the changed nets (2 passes, 9 neighbours released), whole sign-off (SIGNOFF PASS, 30 passed, record written), own checks, power breakdown
+     - +0.366 (func, sign-off, slow)
+     - 0
+     - func +0.057, shift +0.053 (sign-off, fast)
+     - 0 (scratch global route)
+     - 0 router violations; deck DRC passed
+     - 33,056
+     - 671,346
