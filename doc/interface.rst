@@ -436,7 +436,7 @@ The internal flag ``phase_error`` is high for one core cycle, the cycle after th
      - As described below
      - As release 2.1
    * - ``STATUS`` bit 8, every other register and output
-     - 
+     - As in the sections above
      - Unchanged
 
 The window length follows from the deskew depth (36 thirds), the forming window and the pipeline. Number the BCs from the slip on, in the new phase, so that the flag cycle is phase 2 of BC *f*, core cycle *e* = 3\ *f* + 2 (BC *f* is BC *S* of section Outputs after a slip below).
@@ -448,7 +448,7 @@ The window length follows from the deskew depth (36 thirds), the forming window 
 
 The history rule can carry a changed fire further while a pad starts a coincidence in at least one of every two thirds. The window covers such a run up to deskewed time *e* + 42, and no fixed window covers a longer one.
 
-The design never reads and writes one SRAM macro in the same core cycle. The release 2.2 testbench stops a run in which a 512 x 32 macro sees both its read and write enable at one clock edge.
+The design never reads and writes one SRAM macro in the same core cycle. The release 2.2 testbench checks this for the three latency-buffer macros: their model stops a run in which a macro sees both its read and its write enable at one clock edge.
 
 The five count registers are spare flops, not scan cells, and are on no scan chain, so scan does not test them. With ``test_mode`` high the count cannot reach the candidate, so it is no unknown source in scan capture. Equivalence with the RTL is proved with ``test_mode`` and ``scan_en`` low.
 
