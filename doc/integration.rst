@@ -58,7 +58,7 @@ The logic cells and ties carry the database's do-not-touch flag, which the resiz
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change rewires spare cells of the routed chip and leaves every cell where it is. Release 2.2 is one (``flow/eco_veto.tcl``, ``flow/eco_veto_route.tcl``, run record Release 2.2), and it showed two things to allow for. The spare outputs were never routed, and the Metal2 of other nets passes over about half of them, so a new wire cannot reach them: count the free via landing points on each output first (``scripts/spare_access.py``) and use only those with enough. The detailed router also moves the wires of neighbouring nets and clock trunks, so route the changed nets in a session of their own, read from the DEF, with every other net held as special wiring (its patches too), and copy their wiring into the patched database. Where that leaves a violation against a held neighbour, release that neighbour and route again. Work on the final database, ``6_final.odb`` of the ECO results (``build/flow/results/ihp-sg13g2/ptt_chip/eco``), in this order:
+A metal-only change rewires spare cells of the routed chip and leaves every cell where it is. Release 2.2 is one (``flow/eco_veto.tcl``, ``flow/eco_veto_route.tcl``, run record Release 2.2), and it showed two things to allow for. The spare outputs were never routed, and the Metal2 of other nets passes over about half of them, so a new wire cannot reach them: count the free via landing points on each output first (``scripts/spare_access.py``) and use only those with enough. The detailed router also moves the wires of neighbouring nets and clock trunks, so route the changed nets in a session of their own, read from the DEF, with every other net held as special wiring (its patches too), and copy their wiring into the patched database. Where that leaves a violation against a held neighbour, release that neighbour and route again. No diode can be added, so keep the changed nets off the upper layers where a long lower-layer piece would wait for them on a gate (release 2.2 routes them on Metal1 to Metal3), and keep the front-end fill of the base release (``scripts/seal_fill.sh`` with its fourth argument). Work on the final database, ``6_final.odb`` of the ECO results (``build/flow/results/ihp-sg13g2/ptt_chip/eco``), in this order:
 
 #. Choose the spares of the clusters nearest the logic you change.
 #. Clear the do-not-touch flag on each spare cell you use (``$inst setDoNotTouch 0``). The database refuses to disconnect or delete a cell that carries it (ODB-0370 and ODB-0362).
