@@ -465,7 +465,7 @@ In the ``shift`` mode ``veto_pass`` is constant (``test_mode`` is high), and the
 Own checks
 ----------
 
-Release 2.1's own checks on its staged rebuild all passed (``make own-checks``), with its three missed targets unchanged: rising-edge skew 0.467 ns, insertion 3.166 ns and hold buffers 1.74%. Release 2.2's were run one by one with the veto variant's database, GDS and sign-off run (``VETO_CHECK_VARS`` of ``veto.mk``), and every one passed:
+Release 2.1's own checks on its staged rebuild all passed (``make own-checks``), with its three missed targets unchanged: rising-edge skew 0.467 ns, insertion 3.166 ns and hold buffers 1.74%. Release 2.2's run on the veto variant's database, GDS and sign-off run (``VETO_CHECK_VARS`` of ``veto.mk``). They were first run one by one and then as ``make veto-own-checks``, which ended with ``veto-own-checks: PASS``, and ``make veto-own-checks-bad`` ended with ``every check failed on its bad input``:
 
 .. code-block:: text
 
@@ -501,7 +501,6 @@ Not run or not checked
 ----------------------
 
 - The clean ``make signoff`` from an empty build folder and an empty HOME, and ``signoff run --release`` on both configurations, have not been run for release 2.2. The figures here are the staged build's.
-- ``make veto-own-checks`` and ``make veto-own-checks-bad`` were not run as whole targets; their checks were run one by one as listed above, and of the bad-input cases ``veto-nets-bad``, ``gds-layers-bad``, ``lane-slip-proof-bad``, ``veto-bench-bad`` and ``veto-sram-bad`` ran.
 - The views of release 2.2 (``make views``) were not written. The pinout, pad cells and port timing are release 2.1's.
 - The kit's extra DRC rules were not run, as for every release.
 - No run simulates the veto with ``test_mode`` high.
