@@ -465,7 +465,7 @@ In the ``shift`` mode ``veto_pass`` is constant (``test_mode`` is high), and the
 Own checks
 ----------
 
-Release 2.1's own checks on its staged rebuild all passed (``make own-checks``), with its three missed targets unchanged: rising-edge skew 0.467 ns, insertion 3.166 ns and hold buffers 1.74%. Release 2.2's run on the veto variant's database, GDS and sign-off run (``VETO_CHECK_VARS`` of ``veto.mk``). They were first run one by one and then as ``make veto-own-checks``, which ended with ``veto-own-checks: PASS``, and ``make veto-own-checks-bad`` ended with ``every check failed on its bad input``:
+Release 2.1's own checks on its staged rebuild all passed (``make own-checks``), with its three missed targets unchanged: rising-edge skew 0.467 ns, insertion 3.166 ns and hold buffers 1.74%. Release 2.2's own checks ran on the veto variant's database, GDS and sign-off run (``VETO_CHECK_VARS`` of ``veto.mk``). They were first run one by one and then as ``make veto-own-checks``, which ended with ``veto-own-checks: PASS``, and ``make veto-own-checks-bad`` ended with ``every check failed on its bad input``:
 
 .. code-block:: text
 
