@@ -490,6 +490,8 @@ Release 2.1's own checks on its staged rebuild all passed (``make own-checks``),
 
 The per-layer comparison of the two sealed GDS files (``make gds-layers``, ``build/checks_veto/gds_layers.csv``) finds every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 identical, their fill included, and Metal1 to Metal5 and Via1 to Via4 differing: these are the masks a fab would remake. ``make gds-layers-bad`` shows it failing on Activ and TopMetal1 shapes added to release 2.1's GDS, and ``make veto-nets-bad`` shows the rerouted-net check failing on a database in which one untouched net lost its wire. The picture of the changed region (``make veto-picture``, ``runs/ptt_chip_veto.png``) shows the used spare cells and the wires of the changed nets.
 
+The hand-off views of release 2.2 were written from the veto variant's database and sealed GDS and read back (``make views views-check VIEWS=build/flow/views_veto VIEWS_DB=... VIEWS_GDS=... SIGNOFF_OUT=build/signoff/ptt_chip-veto``): ``views_check: PASS, 0 failures``, and the pinout they write is identical to ``doc/pinout.csv``.
+
 What failed
 -----------
 
@@ -501,6 +503,5 @@ Not run or not checked
 ----------------------
 
 - The clean ``make signoff`` from an empty build folder and an empty HOME, and ``signoff run --release`` on both configurations, have not been run for release 2.2. The figures here are the staged build's.
-- The views of release 2.2 (``make views``) were not written. The pinout, pad cells and port timing are release 2.1's.
 - The kit's extra DRC rules were not run, as for every release.
 - No run simulates the veto with ``test_mode`` high.

@@ -71,7 +71,7 @@ Closed: the specification and reference model, the full RTL of every unit, the s
 
 Open (tb/pending lists the four missed targets):
 
-- Release 2.2 is not released: the clean `make signoff` from an empty build folder and an empty HOME, and `signoff run --release` on both configurations, have not been run. Its views (`make views`) were not written.
+- Release 2.2 is not released: the clean `make signoff` from an empty build folder and an empty HOME, and `signoff run --release` on both configurations, have not been run. Its views were written from the staged build and read back (`make views views-check`, pinout unchanged).
 - Release 2.2 reroutes 100 nets against the 92 it touches. The router could not place the changed nets' pin vias beside the held vias of nine neighbouring nets in the same cells, so a second pass released those nine, one of them a leaf net of the free core_clk tree (runs/release_2_2.rst).
 - The spare outputs of release 2.1 were never routed, and other nets' Metal2 covers about half of them, so release 2.2 spreads over 11 clusters. The history rule of the logical pads can carry a changed fire past the veto window while a pad starts a coincidence in at least one of every two thirds; the window covers such a run to deskewed time *e* + 42 (specification, section Candidate veto after a BC phase error).
 - The release 2.2 testbench models the outputs after a slip and holds the downlink back around each slip instead of modelling the lost or repeated nibble and readout byte. No run simulates the veto with `test_mode` high. The SRAM model's check uses `$error`, which stops a Verilator run (as sign-off's) but not an Icarus one.
