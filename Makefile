@@ -160,19 +160,15 @@ $(ECO_RESULTS)/6_final_sealed.gds: $(STAMPS)/gds | $(ECO_RESULTS)/6_final.odb
 	scripts/seal_fill.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $@ > $(ECO_LOGS)/7_seal_fill.log 2>&1; \
 	  status=$$?; grep "^gds" $(ECO_LOGS)/7_seal_fill.log; exit $$status
 
-# Whole sign-off from a clean checkout: release 2.1, every stage to the sealed GDS, then the
-# signoff command with every group and both modes, its own checks and power breakdown; then
-# release 2.2, the metal-only change on release 2.1's final database, and the same for it
-# (veto.mk). It fails when either sign-off fails or any own check is over its limit.
-# SIGNOFF_FLAGS=--release applies the release bars to both.
+# Whole sign-off from a clean checkout: every stage to the sealed GDS, then the signoff command
+# with every group and both modes, the own checks and the power breakdown. It fails when the
+# sign-off fails or any own check is over its limit. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; mkdir -p build; \
 	signoff run signoff/ptt_chip.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	if [ $$status = 0 ]; then echo "make signoff: release 2.1 passed"; else echo "make signoff: release 2.1 FAILED"; fi; \
-	$(MAKE) --no-print-directory veto-signoff || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: passed"; else echo "make signoff: FAILED"; fi; exit $$status
 
 # Sign-off's DRC with the kit's extra rules on the sealed GDS, outside the verdict; the
@@ -212,15 +208,12 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/ptt_chip.toml -D build=$(BUILD) --early $(RESULTS)/3_place.odb
 
-# Continuous integration: function checks of releases 2.1 and 2.2 first, then the flow through placement
+# Continuous integration: function checks and the planted faults first, then the flow through placement
 ci:
-	signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory veto-src
-	signoff run signoff/ptt_chip_veto.toml --only lock,design,bench,coverage,mutants --out build/signoff/ptt_chip-veto-ci
-	$(MAKE) --no-print-directory veto-bench-bad veto-sram-bad
-	$(MAKE) --no-print-directory proofs proofs-bad
+	signoff run signoff/ptt_chip.toml --only lock,design,bench,coverage,mutants,faults
+	$(MAKE) --no-print-directory proofs proofs-bad snake-order snake-order-bad
 	$(MAKE) --no-print-directory ci-flow check-floorplan-bad early tmr-check tmr-check-bad macro-regs macro-regs-bad \
-	  spare-check spare-check-bad
+	  spare-check spare-check-bad chain-hops chain-hops-bad
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
@@ -236,7 +229,7 @@ ROUTED_DB ?= $(FINAL_DB)
 SCAN_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
 CLOCK_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(RESULTS)/4_cts.odb)
 SIGNOFF_OUT ?= build/signoff/ptt_chip
-OWN_CHECKS = scan-shift xcheck clock-report hold-share utilization tm2-spacing correlation tmr-check macro-regs spare-check
+OWN_CHECKS = scan-shift xcheck clock-report hold-share utilization tm2-spacing correlation tmr-check macro-regs spare-check chain-hops
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -274,6 +267,16 @@ clock-report:
 hold-share:
 	@mkdir -p $(CHECKS); ROUTED_DB=$(ROUTED_DB) $(OPENROAD) -no_init -exit scripts/hold_share.tcl \
 	  > $(CHECKS)/hold_share.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^TARGET\|^hold_share" $(CHECKS)/hold_share.log; exit $$status
+
+# Scan chain hops between consecutive flops, traced through lockup latches and hold buffers
+CHAIN_DB ?= $(SCAN_DB)
+chain-hops:
+	@mkdir -p $(CHECKS); CHAIN_DB=$(CHAIN_DB) $(OPENROAD) -no_init -exit scripts/chain_hops.tcl \
+	  > $(CHECKS)/chain_hops.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^chain_hops" $(CHECKS)/chain_hops.log; exit $$status
+
+# Snake order of the scan stitch on the column example and random sets
+snake-order:
+	tclsh tests/cases/snake_order.tcl flow/scan_stitch.tcl
 
 # Utilization of the placed and the final database, and the die outline
 utilization:
@@ -336,6 +339,18 @@ hold-share-bad:
 	GOOD_DB=$(ROUTED_DB) BAD_DB=$(CHECKS)/bad_hold_share.odb $(OPENROAD) -no_init -exit tests/cases/make_bad_hold_share.tcl
 	$(call expect_failure,hold-share-bad,ROUTED_DB=$(CHECKS)/bad_hold_share.odb $(OPENROAD) -no_init -exit scripts/hold_share.tcl,^FAIL hold buffers,$(CHECKS)/hold_share_bad.log)
 
+chain-hops-bad:
+	GOOD_DB=$(CHAIN_DB) BAD_DB=$(CHECKS)/bad_chain_hops.odb $(OPENROAD) -no_init -exit tests/cases/make_bad_chain_hops.tcl
+	$(call expect_failure,chain-hops-bad,CHAIN_DB=$(CHECKS)/bad_chain_hops.odb $(OPENROAD) -no_init -exit scripts/chain_hops.tcl,^FAIL chain_hops,$(CHECKS)/chain_hops_bad.log)
+
+# The stitch's sort with the keys swapped, column first and height last, must fail the order check
+snake-order-bad:
+	@mkdir -p $(CHECKS)
+	sed 's/lsort -integer -index 0 \[lsort -real -index 1 $$keyed\]/lsort -real -index 1 [lsort -integer -index 0 $$keyed]/' \
+	  flow/scan_stitch.tcl > $(CHECKS)/scan_stitch_swapped.tcl
+	@if cmp -s flow/scan_stitch.tcl $(CHECKS)/scan_stitch_swapped.tcl; then echo "snake-order-bad: the sort was not swapped"; exit 1; fi
+	$(call expect_failure,snake-order-bad,tclsh tests/cases/snake_order.tcl $(CHECKS)/scan_stitch_swapped.tcl,^snake-order: FAIL,$(CHECKS)/snake_order_bad.log)
+
 utilization-bad:
 	GOOD_DB=$(PLACED_DB) BAD_DB=$(CHECKS)/bad_utilization.odb $(OPENROAD) -no_init -exit tests/cases/make_bad_utilization.tcl
 	$(call expect_failure,utilization-bad,PLACED_DB=$(CHECKS)/bad_utilization.odb FINAL_DB=$(CHECKS)/bad_utilization.odb $(OPENROAD) -no_init -exit scripts/utilization.tcl,^FAIL placed: utilization,$(CHECKS)/utilization_bad.log)
@@ -368,7 +383,4 @@ include paths.mk
 include regs.mk
 include trialpaths.mk
 include spares.mk
-include veto.mk
-include gds_layers.mk
-include veto_bench.mk
 include lane_slip.mk

@@ -171,7 +171,7 @@ proc snake {insts} {
     set column [expr {int($x / 50.0)}]
     lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
-  return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # Split each domain into one band per chain, south to north

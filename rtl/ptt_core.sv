@@ -337,6 +337,8 @@ module ptt_core (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .phase         (phase),
+    .phase_error   (phase_error),
+    .test_mode     (test_mode),
     .reg_write     (reg_write),
     .reg_read      (reg_read),
     .reg_address   (reg_address),

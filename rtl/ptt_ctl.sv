@@ -47,8 +47,8 @@ module ptt_ctl (
   logic        seu_seen;
   logic [15:0] seu_count;
   logic [9:0]  status;
-  logic [9:0]  status_events;
-  logic [9:0]  status_clear;
+  logic [5:0]  status_events;
+  logic [5:0]  status_clear;
   logic [15:0] own_value;
   logic [15:0] own_read_data;
   logic [3:0]  read_wait;
@@ -124,6 +124,8 @@ module ptt_ctl (
   assign packet_good = frame_length == 6'd32 && packet[23:16] == 8'h00;
 
   // Drive the register bus
+  // A read is taken or ignored here, at the end of its packet: one that finds an
+  // earlier readback still pending raises no reg_read, so no unit acts on it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_write <= 1'b0;
@@ -131,7 +133,7 @@ module ptt_ctl (
       packet_error <= 1'b0;
     end else begin
       reg_write <= frame_end && packet_good && packet[31];
-      reg_read <= frame_end && packet_good && !packet[31];
+      reg_read <= frame_end && packet_good && !packet[31] && !readback_busy;
       packet_error <= frame_end && !packet_good;
     end
   end
@@ -159,15 +161,18 @@ module ptt_ctl (
     .corrected   (control_corrected)
   );
 
-  // Collect sticky status
-  assign status_events = {packet_error, phase_error, link_underflow, link_overflow};
-  assign status_clear = (reg_write && reg_address == ADDRESS_STATUS) ? reg_write_data[9:0] : '0;
+  // Collect status
+  // Bits 3:0 follow the synchronized overflow flags, which only a reset of the
+  // link clears; bits 9:4 are sticky and are cleared by writing 1.
+  assign status_events = {packet_error, phase_error, link_underflow};
+  assign status_clear = (reg_write && reg_address == ADDRESS_STATUS) ? reg_write_data[9:4] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
-      status <= (status & ~status_clear) | status_events;
+      status[3:0] <= link_overflow;
+      status[9:4] <= (status[9:4] & ~status_clear) | status_events;
     end
   end
 
@@ -229,7 +234,6 @@ module ptt_ctl (
   end
 
   // Request the readback packet
-  // A request that finds readback_busy set is dropped by the readout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readback_request <= 1'b0;

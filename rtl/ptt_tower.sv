@@ -5,6 +5,8 @@ module ptt_tower (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [1:0]  phase,
+  input  logic        phase_error,
+  input  logic        test_mode,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [6:0]  reg_address,
@@ -251,12 +253,35 @@ module ptt_tower (
     .read_data (map_data)
   );
 
+  // Veto candidates after a BC phase error
+  // The count loads in the phase_error cycle, which is a phase-2 cycle, and
+  // steps down in each phase-2 cycle, so the next VETO_BC candidates are
+  // NO_TOWER. A second error loads it again. Test mode holds the veto off.
+  localparam logic [4:0] VETO_BC = 5'd18;
+
+  logic [4:0] veto_count;
+  logic       veto;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      veto_count <= 5'd0;
+    end else if (phase == 2'd2) begin
+      if (phase_error) begin
+        veto_count <= VETO_BC;
+      end else if (veto_count != 5'd0) begin
+        veto_count <= veto_count - 5'd1;
+      end
+    end
+  end
+
+  assign veto = (veto_count != 5'd0) & ~test_mode;
+
   // Candidate of the winner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_tower <= NO_TOWER;
     end else if (phase_one) begin
-      cand_tower <= winner;
+      cand_tower <= veto ? NO_TOWER : winner;
     end
   end
 

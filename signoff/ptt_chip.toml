@@ -128,10 +128,10 @@ reason = "the tester holds rst_n high while it shifts, and test mode bypasses th
 name = ["u_core.u_trg_out.u_ddr.fall_*", "u_core.u_rdo_out.u_ddr_out.fall_*"]
 reason = "the DDR outputs launch their second half and the forwarded clock's falling edge from falling-edge core_clk registers, whose clock arrives later than the rising-edge registers' by the core_clk input pad's falling delay (about 1.2 ns more than its rising delay at the slow corner); the port budget at both forwarded edges is timed by the slack check"
 
-# Release 2.1 targets
-# Power of the workload run at the typical corner in the func mode, at most 1 mW above release
-# 2.0's 41.44 mW: the per-macro control registers, the spare clock gates and the branch buffers
-# of the balanced tree cost a little clock power, and nothing in release 2.1 saves any
+# Release targets
+# Power of the workload run at the typical corner in the func mode, at most about 1 mW above
+# release 2.0's 41.44 mW: the per-macro control registers, the spare clock gates, the branch
+# buffers of the balanced tree and the veto count cost a little clock power
 [[goal]]
 figure = "power_mw"
 max = 42.5
@@ -140,3 +140,24 @@ max = 42.5
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.25
+
+# Faults of this design that the testbench must catch
+[[fault]]
+name = "status_overflow_sticky"
+patch = "tests/cases/fault_status_overflow_sticky.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_ignored_late"
+patch = "tests/cases/fault_read_ignored_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_veto"
+patch = "tests/cases/fault_no_veto.patch"
+fails = "bench"
+
+[[fault]]
+name = "sram2_read_in_write"
+patch = "tests/cases/fault_sram2_read_in_write.patch"
+fails = "bench"
