@@ -77,7 +77,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +lbuf_flip=1:0:224714,2:11:274613,0:3:324513,0:4:324513",
+      "+test=workload +lbuf_flip=1:0:224714,2:11:274613,0:3:324513,0:4:324513 +slips=12 +slip_pair +veto_check",
       "+test=latency_min",
       "+test=latency_max",
       "+test=config +lbuf_flip=0:5:171072,1:20:177309,2:3:177309,0:30:183547,1:31:183547,2:15:183547,2:7:191032,0:12:191057",
@@ -85,7 +85,7 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=l1_full +lbuf_flip=2:9:56128,0:1:60395,1:17:61043,2:20:61692,0:29:62341,1:6:63638,2:0:64087",
-      "+test=forming",
+      "+test=forming +slips=6 +veto_check",
       "+test=map",
       "+test=reset_core +seed=2",
       "+test=link_align +seed=2"

@@ -34,10 +34,26 @@ package ptt_model_pkg;
   localparam bit [7:0] EVENT_HEADER = 8'hA5;
   localparam bit [7:0] READBACK_HEADER = 8'hB7;
 
+  // Candidate veto after a slip in BC S: deskewed BCs S-3 to S+14
+  // VETO_OFF builds the model without it, which a slip run must fail.
+  localparam int VETO_BC = 18;
+  localparam int VETO_FIRST = -3;
+
   // Hand-off slack of the readout bounds, in BC
   localparam int READBACK_SLACK = 6;
+  // A read is ignored when the readback before it has not started by BC F + READ_POINT, where F is
+  // the BC with FRAME low that ends the read's packet
+  localparam int READ_POINT = 1;
   localparam int COPY_SLACK = 6;
   localparam int PREFETCH_WORDS = 2;
+
+  // Link FIFO depth, the highest fill that never overflows it and the lowest latency that always does
+  // TRANSPORT_LOW is the shortest transport delay from a front-end BC to the FIFO head at any link
+  // phase of this bench; a fill read from LNK_FILL replaces it until the link clock moves.
+  localparam int FIFO_DEPTH = 8;
+  localparam int FILL_SAFE = 6;
+  localparam int LATENCY_OVERFLOW = FIFO_DEPTH + 3;
+  localparam int TRANSPORT_LOW = 2;
 
   // Pad that a logical pad takes from a quadruplet layer
   function automatic int pad_of(int quad, int layer, int logical);
@@ -76,6 +92,7 @@ package ptt_model_pkg;
     bit [95:0] alternate[4];
     bit [95:0] care[4];
     bit [2:0] flags[4];
+    bit unknown[4];
     bit flagged;
     bit exact;
     int stale_by_reset;
@@ -105,6 +122,16 @@ package ptt_model_pkg;
     bit waiting_for_bcr;
     bit flags_unknown;
     int fe_now;
+
+    // overflow flag of the alignment in force and of the one before the last link reset
+    int transport;
+    int overflow_fill;
+    int overflow_from;
+    int overflow_sure;
+    int overflow_clear;
+    int old_fill;
+    int old_from;
+    int old_sure;
     bit [11:0] word[HISTORY];
     int word_tag[HISTORY];
     bit [11:0] plan[HISTORY];
@@ -127,6 +154,14 @@ package ptt_model_pkg;
       waiting_for_bcr = 1;
       flags_unknown = 0;
       fe_now = LONG_AGO;
+      transport = NEVER;
+      overflow_fill = 0;
+      overflow_from = NEVER;
+      overflow_sure = NEVER;
+      overflow_clear = LONG_AGO;
+      old_fill = 0;
+      old_from = NEVER;
+      old_sure = NEVER;
       foreach (word_tag[i]) word_tag[i] = LONG_AGO;
       foreach (plan_tag[i]) plan_tag[i] = LONG_AGO;
     endfunction
@@ -234,11 +269,36 @@ package ptt_model_pkg;
     int readback_deadline;
     bit [15:0] last_readback_data;
     int readbacks_ignored;
+    int last_readback_start;
+
+    // read that found a readback pending, judged when that readback starts
+    bit read_waiting;
+    bit [6:0] waiting_addr;
+    bit [15:0] waiting_value;
+    bit [15:0] waiting_care;
+    int waiting_bc;
+
+    // readback on the stream
+    bit sending;
+    bit [6:0] sending_addr;
+    bit [15:0] sending_value;
+    bit [15:0] sending_care;
+    int sending_request_bc;
+
+    // BC phase slips, by the BC in which the phase counter is reloaded
+    int slip_bc[$];
+    bit slip_late[$];
+    bit phase_error;
+    bit [11:0] candidate_unvetoed[HISTORY];
+    bit vetoed[HISTORY];
+    int slip_entries_read;
+    int slip_entries_moved;
 
     // results
     int errors;
     int printed;
     int candidates_checked;
+    int candidates_vetoed;
     int candidates_nonempty;
     int entries_checked;
 
@@ -257,7 +317,9 @@ package ptt_model_pkg;
       stale_overwritten = 0;
       readbacks_seen = 0;
       readbacks_ignored = 0;
+      last_readback_start = LONG_AGO;
       candidates_checked = 0;
+      candidates_vetoed = 0;
       candidates_nonempty = 0;
       entries_checked = 0;
       flagged_words = 0;
@@ -266,6 +328,9 @@ package ptt_model_pkg;
       stale_after_flag = 0;
       last_word_flagged = 0;
       unknown_winner_count = 0;
+      slip_entries_read = 0;
+      slip_entries_moved = 0;
+      foreach (vetoed[i]) vetoed[i] = 0;
       foreach (map_known[i]) map_known[i] = 0;
       foreach (map_word[i]) map_word[i] = 0;
       foreach (bcid_known[i]) bcid_known[i] = 0;
@@ -299,6 +364,7 @@ package ptt_model_pkg;
       foreach (delay[p]) delay[p] = 0;
       foreach (pad_mask[p]) pad_mask[p] = 0;
       packet_error = 0;
+      phase_error = 0;
       write_pending = 0;
       lost_count = 0;
       stale_count = 0;
@@ -311,6 +377,8 @@ package ptt_model_pkg;
       last_l1id = 0;
       last_accept_bc = LONG_AGO;
       readback_pending = 0;
+      read_waiting = 0;
+      sending = 0;
     endfunction
 
     // Forget hits and firings from a BC onward
@@ -341,6 +409,8 @@ package ptt_model_pkg;
 
     function void core_reset(int bc);
       reset_registers();
+      slip_bc.delete();
+      slip_late.delete();
       clear_trigger_state(bc - 1);
       status_unknown = 0;
       bcr_bc = LONG_AGO;
@@ -357,12 +427,19 @@ package ptt_model_pkg;
         link[k].uncertain_from = NEVER;
         link[k].flags_unknown = 0;
         link[k].waiting_for_bcr = 1;
+        link[k].overflow_clear = bc;
+        link[k].old_fill = 0;
+        link[k].old_from = NEVER;
+        link[k].old_sure = NEVER;
+        clear_overflow(k);
       end
       foreach (accepts[i]) if (accepts[i].state == 0) accepts[i].state = 3;
       accepts.delete();
       word_start.delete();
       accept_seq = 0;
       readback_pending = 0;
+      read_waiting = 0;
+      sending = 0;
       parse_state = 0;
     endfunction
 
@@ -384,6 +461,7 @@ package ptt_model_pkg;
           link[k].next_marker_fe = bc + 1;
           link[k].next_marker_read = bc + 1 + link[k].next_latency;
           link[k].next_open = link[k].next_marker_read + 50;
+          plan_overflow(k, bc + 1, link[k].next_latency);
         end
       end
     endfunction
@@ -394,6 +472,11 @@ package ptt_model_pkg;
       link[k].pattern_from = start_bc;
       link[k].pattern_to = NEVER;
       link[k].next_open = NEVER;
+      link[k].old_fill = link[k].overflow_fill;
+      link[k].old_from = link[k].overflow_from;
+      link[k].old_sure = link[k].overflow_sure;
+      link[k].overflow_clear = start_bc;
+      clear_overflow(k);
     endfunction
 
     // Plan the end of a link reset in BC end_bc, and return the FE BC of the marker it takes
@@ -406,7 +489,72 @@ package ptt_model_pkg;
       link[k].next_marker_fe = n;
       link[k].next_marker_read = n + link[k].next_latency;
       link[k].next_open = link[k].next_marker_read + 50;
+      plan_overflow(k, n, link[k].next_latency);
       return n;
+    endfunction
+
+    // Overflow flag
+
+    function void clear_overflow(int k);
+      link[k].overflow_fill = 0;
+      link[k].overflow_from = NEVER;
+      link[k].overflow_sure = NEVER;
+    endfunction
+
+    // Overflow flag of an alignment to the marker of FE BC marker_fe at a given latency
+    // Nothing is read before BC marker_fe + latency and one entry a BC is written from the marker on,
+    // so the pair of FE BC marker_fe + 8 finds the FIFO full. At a latency of 11 or more the marker is
+    // read at least 3 BC after that pair, and the flag reaches STATUS within 3 BC of it.
+    function void plan_overflow(int k, int marker_fe, int latency);
+      clear_overflow(k);
+      link[k].overflow_fill = latency - (link[k].transport == NEVER ? TRANSPORT_LOW : link[k].transport);
+      link[k].overflow_from = marker_fe + FIFO_DEPTH;
+      if (latency >= LATENCY_OVERFLOW) link[k].overflow_sure = marker_fe + FIFO_DEPTH + 3;
+    endfunction
+
+    // Transport delay of a link from a fill read in steady state, kept until its clock moves
+    function void note_fill(int k, int fill);
+      link[k].transport = link[k].latency - fill;
+      if (link[k].transport < TRANSPORT_LOW)
+        fail($sformatf("LNK_FILL %0d of link %0d at latency %0d gives a transport delay below %0d BC", fill, k, link[k].latency, TRANSPORT_LOW));
+    endfunction
+
+    // Stop predicting a link that drifts: its data, its underflow flag and when its FIFO overflows
+    function void lose_link(int k, int from_bc, int data_from_bc);
+      link[k].uncertain_from = data_from_bc;
+      link[k].flags_unknown = 1;
+      link[k].overflow_fill = NEVER;
+      if (from_bc < link[k].overflow_from) link[k].overflow_from = from_bc;
+    endfunction
+
+    // Flag of one alignment in BC bc: 0, 1, or 2 when either is right
+    // A slip moves the FIFO reads by a core cycle, which can add one entry to the fill.
+    function int flag_state(int fill, int from, int sure, int bc);
+      if (bc >= sure) return 1;
+      if (bc < from || fill + (slip_bc.size() > 0 ? 1 : 0) <= FILL_SAFE) return 0;
+      return 2;
+    endfunction
+
+    function bit may_overflow(int k);
+      return flag_state(link[k].overflow_fill, link[k].overflow_from, link[k].overflow_sure, NEVER - 1) != 0;
+    endfunction
+
+    // Overflow bit of a link in STATUS: 0, 1, or 2 when either is right
+    // A link reset clears the flag in the link's clock domain, and STATUS sees it through a
+    // synchronizer, so the old value may show until 2 BC after the reset starts.
+    function int overflow_state(int k, int bc);
+      ptt_link l;
+      int state;
+      l = link[k];
+      if (bc >= l.overflow_clear + 2) return flag_state(l.overflow_fill, l.overflow_from, l.overflow_sure, bc);
+      state = flag_state(l.old_fill, l.old_from, l.old_sure, bc);
+      if (bc >= l.overflow_clear - 1 && state != 0) return 2;
+      return state;
+    endfunction
+
+    // A flag seen set stays set until the link is reset
+    function void overflow_seen(int k, int bc);
+      if (bc >= link[k].overflow_clear + 2 && overflow_state(k, bc) == 2) link[k].overflow_sure = bc;
     endfunction
 
     // BCs from the end of a link reset to the marker it takes
@@ -415,6 +563,50 @@ package ptt_model_pkg;
       n = end_bc + 4;
       while (fe_bcid(n) % 16 != 0) n++;
       return n - end_bc;
+    endfunction
+
+    // BC phase slips
+
+    // Slip in BC bc, which has 2 core cycles when early and 4 when late
+    function void slip(int bc, bit late);
+      slip_bc.push_back(bc);
+      slip_late.push_back(late);
+    endfunction
+
+    function bit slip_at(int bc, bit late);
+      foreach (slip_bc[i]) if (slip_bc[i] == bc && slip_late[i] == late) return 1;
+      return 0;
+    endfunction
+
+    // Vetoed cand_tower load
+    function bit veto_of(int n);
+`ifndef VETO_OFF
+      foreach (slip_bc[i]) if (n >= slip_bc[i] + VETO_FIRST && n < slip_bc[i] + VETO_FIRST + VETO_BC) return 1;
+`endif
+      return 0;
+    endfunction
+
+    // Late slips before BC bc
+    function int late_before(int bc);
+      int count;
+      count = 0;
+      foreach (slip_bc[i]) if (slip_late[i] && slip_bc[i] < bc) count++;
+      return count;
+    endfunction
+
+    // Entry that an accept in BC k reads for the entry of BC n, or NEVER
+    // A late slip steps the buffer count twice: the writes from entry S-5 on and the reads of accepts
+    // after BC S move one address on, and the address entry S-5 had keeps what it held a turn before.
+    function int entry_read(int k, int n);
+      int address;
+      address = n + late_before(k);
+      while (address - late_before(k) - 1 >= first_bc_after_reset) begin
+        for (int e = address; e >= address - late_before(k) - 1; e--) begin
+          if (e + late_before(e + 6) == address) return e < first_bc_after_reset ? NEVER : e;
+        end
+        address -= 512;
+      end
+      return NEVER;
     endfunction
 
     // Read BC of the word pair sent in FE BC n, or NEVER when it is never read
@@ -508,6 +700,7 @@ package ptt_model_pkg;
         control = data & 16'h000F;
       end else if (addr == REG_STATUS) begin
         if (data[9]) packet_error = 0;
+        if (data[8]) phase_error = 0;
       end else if (addr == REG_RD_BCID) begin
         rd_bcid = data;
       end else if (addr == REG_L1_LATENCY) begin
@@ -549,7 +742,7 @@ package ptt_model_pkg;
         bit [11:0] word;
         bit [7:0] index;
         bit known;
-        if (n < 0) continue;
+        if (n < 0 || vetoed[wrap(n, HISTORY)]) continue;
         pick(n, 0, 0, word, index, known);
         if (word == candidate[wrap(n, HISTORY)] && index == winner[wrap(n, HISTORY)]) continue;
         candidate_alt[wrap(n, HISTORY)] = word;
@@ -584,12 +777,13 @@ package ptt_model_pkg;
         value = control;
       end else if (addr == REG_STATUS) begin
         value[9] = packet_error;
+        value[8] = phase_error;
         for (int k = 0; k < LINKS; k++) begin
           int state;
-          if (link[k].flags_unknown) begin
-            care[k] = 0;
-            care[4 + k] = 0;
-          end
+          if (link[k].flags_unknown) care[4 + k] = 0;
+          state = overflow_state(k, bc);
+          if (state == 2) care[k] = 0;
+          else value[k] = state[0];
           state = aligned_state(k, bc);
           if (state == 2) care[12 + k] = 0;
           else value[12 + k] = state[0];
@@ -629,18 +823,45 @@ package ptt_model_pkg;
       end
     endfunction
 
-    // A read takes the readback slot unless one is pending
+    // A read at the end of its packet in BC bc takes the readback slot unless one is pending.
+    // One that finds a readback pending waits for that readback's first byte.
     function void read_request(bit [6:0] addr, int bc);
-      if (readback_pending) begin
-        readbacks_ignored++;
+      bit [15:0] value;
+      bit [15:0] care;
+      register_value(addr, bc, value, care);
+      if (!readback_pending) begin
+        take_read(addr, bc, value, care);
+        readback_deadline = parse_state == 1 ? NEVER : bc + READBACK_SLACK;
         return;
       end
+      if (read_waiting) readbacks_ignored++;
+      read_waiting = 1;
+      waiting_addr = addr;
+      waiting_bc = bc;
+      waiting_value = value;
+      waiting_care = care;
+    endfunction
+
+    function void take_read(bit [6:0] addr, int bc, bit [15:0] value, bit [15:0] care);
       readback_pending = 1;
       readback_addr = addr;
       readback_request_bc = bc;
-      register_value(addr, bc, readback_value, readback_care);
-      readback_deadline = parse_state == 1 ? NEVER : bc + READBACK_SLACK;
+      readback_value = value;
+      readback_care = care;
       if (addr == REG_MAP_DATA) map_addr = (map_addr + 1) & 16'h00FF;
+    endfunction
+
+    // Judge the waiting read once the readout has reached BC bc; started tells that a readback starts in it
+    function void judge_waiting_read(int bc, bit started);
+      if (!read_waiting) return;
+      if (bc > waiting_bc + READ_POINT) begin
+        read_waiting = 0;
+        readbacks_ignored++;
+      end else if (started) begin
+        read_waiting = 0;
+        take_read(waiting_addr, waiting_bc, waiting_value, waiting_care);
+        readback_deadline = NEVER;
+      end
     endfunction
 
     // A packet ends in BC bc, the first with FRAME low; a write takes effect one BC later
@@ -664,6 +885,7 @@ package ptt_model_pkg;
     function void advance(int m);
       int n;
       last_bc = m;
+      if (slip_at(m, 0) || slip_at(m, 1)) phase_error = 1;
 
       // apply a write that takes effect in this BC
       if (write_pending && write_bc == m) begin
@@ -684,7 +906,7 @@ package ptt_model_pkg;
         bcid[wrap(m, HISTORY)] = 0;
         bcid_known[wrap(m, HISTORY)] = 1;
       end else if (bcr_bc != LONG_AGO && m > bcr_bc) begin
-        bcid[wrap(m, HISTORY)] = bcid[wrap(m - 1, HISTORY)] + 1;
+        bcid[wrap(m, HISTORY)] = bcid[wrap(m - 1, HISTORY)] + (slip_at(m, 1) ? 2 : 1);
         bcid_known[wrap(m, HISTORY)] = bcid_known[wrap(m - 1, HISTORY)];
       end else begin
         bcid[wrap(m, HISTORY)] = 0;
@@ -697,6 +919,7 @@ package ptt_model_pkg;
       form(3 * m);
       choose_candidate(m - 1);
       build_entry(m - 1);
+      if (slip_at(m + 3, 1)) build_entry(m - 2);
     endfunction
 
     // Hits read from the links in BC m, into the lanes and the latency buffer
@@ -719,7 +942,8 @@ package ptt_model_pkg;
           l.next_open = NEVER;
           l.next_marker_fe = NEVER;
           l.next_marker_read = NEVER;
-          l.uncertain_from = NEVER;
+          // an overflow drops entries, which moves the data read after it
+          l.uncertain_from = may_overflow(k) ? l.marker_read : NEVER;
         end
         word = 0;
         known = 1;
@@ -831,6 +1055,15 @@ package ptt_model_pkg;
       care = known && known_old;
       if (!care) unknown_winner_count++;
       for (int s = 3 * n - 6; s <= 3 * n + 5; s++) if (skewed_unknown[wrap(s, THIRDS)] != 0) care = 0;
+      candidate_unvetoed[wrap(n, HISTORY)] = word;
+      vetoed[wrap(n, HISTORY)] = veto_of(n);
+      if (vetoed[wrap(n, HISTORY)]) begin
+        word = NO_CANDIDATE;
+        index = NO_TOWER;
+        word_old = NO_CANDIDATE;
+        index_old = NO_TOWER;
+        care = 1;
+      end
       candidate[wrap(n, HISTORY)] = word;
       winner[wrap(n, HISTORY)] = index;
       candidate_alt[wrap(n, HISTORY)] = word_old;
@@ -847,17 +1080,22 @@ package ptt_model_pkg;
       bit [31:0] alt_word1;
       bit [31:0] alt_word2;
       int slot;
+      int source;
       slot = wrap(n, HISTORY);
+      // candidate stages loaded once more or once less at a slip
+      source = slot;
+      if (slip_at(n + 4, 0)) source = wrap(n - 1, HISTORY);
+      if (slip_at(n + 5, 1)) source = wrap(n + 1, HISTORY);
       hits = read_hits[slot];
       hit_care = read_care[slot];
       word[0] = {1'b0, hits[30:0]};
       care[0] = {1'b1, hit_care[30:0]};
-      word[1] = {1'b0, 2'b00, candidate[slot], hits[47:31]};
-      care[1] = {1'b1, 2'b11, {12{candidate_care[slot]}}, hit_care[47:31]};
-      word[2] = {1'b0, 11'd0, winner[slot], bcid[slot]};
-      care[2] = {1'b1, 11'h7FF, {8{candidate_care[slot]}}, {12{bcid_known[slot]}}};
-      alt_word1 = {1'b0, 2'b00, candidate_alt[slot], hits[47:31]};
-      alt_word2 = {1'b0, 11'd0, winner_alt[slot], bcid[slot]};
+      word[1] = {1'b0, 2'b00, candidate[source], hits[47:31]};
+      care[1] = {1'b1, 2'b11, {12{candidate_care[source]}}, hit_care[47:31]};
+      word[2] = {1'b0, 11'd0, winner[source], bcid[slot]};
+      care[2] = {1'b1, 11'h7FF, {8{candidate_care[source]}}, {12{bcid_known[slot]}}};
+      alt_word1 = {1'b0, 2'b00, candidate_alt[source], hits[47:31]};
+      alt_word2 = {1'b0, 11'd0, winner_alt[source], bcid[slot]};
       for (int w = 0; w < 3; w++) begin
         word[w][31] = ^word[w][30:0];
         if (care[w][30:0] != 31'h7FFF_FFFF) care[w][31] = 0;
@@ -876,6 +1114,18 @@ package ptt_model_pkg;
       care = candidate_care[wrap(n, HISTORY)];
     endfunction
 
+    // Word expected in the trigger slot of BC o
+    // After an early slip in BC S the clock falls on the high half again in slot S, and slot S+1 has
+    // no rising edge and so no word.
+    function void expected_slot(int o, output bit [11:0] word, output bit [11:0] alt, output bit care, output bit absent);
+      expected_candidate(o - 5, word, alt, care);
+      absent = slip_at(o - 1, 0);
+      if (slip_at(o, 0)) begin
+        word = {word[11:6], word[11:6]};
+        alt = {alt[11:6], alt[11:6]};
+      end
+    endfunction
+
     // L1 accept in BC k
 
     function void accept(int k);
@@ -890,11 +1140,24 @@ package ptt_model_pkg;
       a.flagged = 0;
       for (int i = 0; i <= a.window; i++) begin
         bit [95:0] flip;
+        int e;
         flip = 0;
-        if (flip_mask.exists(a.first + i)) flip = flip_mask[a.first + i];
-        a.value[i] = entry_value[wrap(a.first + i, HISTORY)] ^ flip;
-        a.alternate[i] = entry_alt[wrap(a.first + i, HISTORY)] ^ flip;
-        a.care[i] = entry_care[wrap(a.first + i, HISTORY)];
+        e = entry_read(k, a.first + i);
+        a.unknown[i] = e == NEVER;
+        foreach (slip_bc[j]) if (a.first + i >= slip_bc[j] - 8 && a.first + i <= slip_bc[j] + 2) slip_entries_read++;
+        if (e != a.first + i) slip_entries_moved++;
+        if (e == NEVER) begin
+          // an address that a late slip left holding what it held before the reset
+          a.value[i] = 0;
+          a.alternate[i] = 0;
+          a.care[i] = 0;
+          a.flags[i] = 0;
+          continue;
+        end
+        if (flip_mask.exists(e)) flip = flip_mask[e];
+        a.value[i] = entry_value[wrap(e, HISTORY)] ^ flip;
+        a.alternate[i] = entry_alt[wrap(e, HISTORY)] ^ flip;
+        a.care[i] = entry_care[wrap(e, HISTORY)];
         a.flags[i] = {^flip[95:64], ^flip[63:32], ^flip[31:0]};
         if (flip != 0) a.flagged = 1;
       end
@@ -951,6 +1214,7 @@ package ptt_model_pkg;
       int offset;
       int low;
       int high;
+      if (a.unknown[index]) parity_unsure = 1;
       if (a.flags[index] == 0) return;
       flagged_words++;
       offset = 4 + 3 * (index / 2) + index % 2;
@@ -1043,6 +1307,7 @@ package ptt_model_pkg;
 
     function void readout_byte(int bc, bit [7:0] value);
       if (parse_state != 0 || value != 8'h00) last_busy_bc = bc;
+      judge_waiting_read(bc, 0);
       case (parse_state)
         0: begin
           if (value == EVENT_HEADER) begin
@@ -1058,6 +1323,14 @@ package ptt_model_pkg;
             parse_state = 2;
             parse_count = 0;
             check_readback_time(bc);
+            sending = readback_pending;
+            sending_addr = readback_addr;
+            sending_value = readback_value;
+            sending_care = readback_care;
+            sending_request_bc = readback_request_bc;
+            readback_pending = 0;
+            last_readback_start = bc;
+            judge_waiting_read(bc, 1);
           end else if (value != 8'h00) begin
             fail($sformatf("readout byte 0x%02h between packets", value));
           end
@@ -1107,19 +1380,21 @@ package ptt_model_pkg;
       bit [15:0] now_care;
       readbacks_seen++;
       last_readback_data = bytes[15:0];
-      if (!readback_pending) return;
-      readback_pending = 0;
-      if (bytes[23] != 0 || bytes[22:16] != readback_addr) begin
-        fail($sformatf("readback address byte 0x%02h, expected 0x%02h", bytes[23:16], readback_addr));
+      if (!sending) return;
+      sending = 0;
+      if (bytes[23] != 0 || bytes[22:16] != sending_addr) begin
+        fail($sformatf("readback address byte 0x%02h, expected 0x%02h", bytes[23:16], sending_addr));
         return;
       end
-      if (((bytes[15:0] ^ readback_value) & readback_care) == 0) return;
-      if (readback_addr != REG_MAP_DATA) begin
-        register_value(readback_addr, last_bc, now_value, now_care);
-        if (((bytes[15:0] ^ now_value) & now_care & readback_care) == 0) return;
+      if (sending_addr == REG_STATUS && !status_unknown)
+        for (int k = 0; k < LINKS; k++) if (bytes[k]) overflow_seen(k, sending_request_bc);
+      if (((bytes[15:0] ^ sending_value) & sending_care) == 0) return;
+      if (sending_addr != REG_MAP_DATA) begin
+        register_value(sending_addr, last_bc, now_value, now_care);
+        if (((bytes[15:0] ^ now_value) & now_care & sending_care) == 0) return;
       end
       fail($sformatf("readback of 0x%02h is 0x%04h, expected 0x%04h under mask 0x%04h",
-                     readback_addr, bytes[15:0], readback_value, readback_care));
+                     sending_addr, bytes[15:0], sending_value, sending_care));
     endfunction
 
     // Accept lookup
@@ -1149,6 +1424,7 @@ package ptt_model_pkg;
         alternate = {parse_event.l1id, parse_word_index[1:0], parse_event.window[1:0], 1'b0, parse_event.flags[parse_word_index], 8'd0,
                      parse_event.alternate[parse_word_index]};
         care = {32'hFFFF_FFFF, parse_event.care[parse_word_index]};
+        if (parse_event.unknown[parse_word_index]) care[106:104] = 0;
         entries_checked++;
         if (((parse_word ^ expected) & care) != 0 && ((parse_word ^ alternate) & care) != 0)
           fail($sformatf("L1ID %0d word %0d is %032h, expected %032h (entry of BC %0d, care %032h)",
@@ -1230,6 +1506,7 @@ package ptt_model_pkg;
         expected = {a.l1id, 2'b00, a.window[1:0], 1'b0, a.flags[0], 8'd0, a.value[0]};
         alternate = {a.l1id, 2'b00, a.window[1:0], 1'b0, a.flags[0], 8'd0, a.alternate[0]};
         care = {32'hFFFF_FFFF, a.care[0]};
+        if (a.unknown[0]) care[106:104] = 0;
         entries_checked++;
         if (((parse_word ^ expected) & care) != 0 && ((parse_word ^ alternate) & care) != 0)
           fail($sformatf("L1ID %0d word 0 is %032h, expected %032h (entry of BC %0d, care %032h)",
@@ -1241,7 +1518,7 @@ package ptt_model_pkg;
 
     // Whether the readout parser is idle and nothing waits
     function bit readout_idle();
-      return parse_state == 0 && !readback_pending;
+      return parse_state == 0 && !readback_pending && !read_waiting;
     endfunction
 
   endclass

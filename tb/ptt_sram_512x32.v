@@ -36,6 +36,9 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   bit          flip_done [FLIPS];
   logic [31:0] stored;
 
+  // control check
+  bit          control_known;
+
   // injection list parsing
   string       list;
   string       item;
@@ -95,6 +98,17 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
       end
       $display("%s: latency-buffer word %0d, %0d injections", instance_path, word_index, flip_count);
     end
+  end
+
+  // Fail on a read and a write in one access
+  // The control registers hold their power-up values until the first falling edge, so the check
+  // starts at the first edge with both enables low.
+  initial control_known = 0;
+
+  always @(posedge clock) begin
+    if (control_known && write && read)
+      $error("read and write enables both high, address %0d, at %0.1f ns", address, $realtime);
+    if (!write && !read) control_known = 1;
   end
 
   // Write, read, or write through

@@ -8,6 +8,9 @@ module ptt_tb;
   localparam real LINK_PERIOD = 12.475;
   localparam real RESET_LENGTH = 100.2;
   localparam int SLOTS = 64;
+  localparam int SLIP_WAIT = 3000;
+  // offset from a slip's BC that no veto check uses
+  localparam int NO_PROBE = 1000;
 
   // board signals
   logic bc_clk;
@@ -126,6 +129,8 @@ module ptt_tb;
   int latency_count;
   int candidates_nonempty;
   int edge_checks;
+  int slots_absent;
+  int next_slot;
 
   // traffic
   bit traffic_on = 0;
@@ -136,6 +141,29 @@ module ptt_tb;
   int thin_per_mille;
   int spread_thirds;
   int tower_pool[$];
+
+  // BC phase slips
+  // The bc_clk edge that starts BC slip_bc comes a core period early or late, and so do all
+  // later ones. The core reloads its phase counter in BC slip_bc, which therefore has 2 or 4
+  // core cycles; the BC numbering of this bench follows the core's phase 0.
+  int slip_bc[$];
+  bit slip_late[$];
+  int slips_wanted;
+  bit slip_pair_wanted;
+  bit veto_probe_wanted;
+  bit slip_hold;
+  int slip_net;
+  int probe_bc[$];
+  int probe_fired[$];
+  int probe_slip[$];
+  bit probe_late[$];
+  bit probe_vetoed[$];
+  int probe_tower[$];
+  int probes_checked[2];
+  int ends_checked[2];
+  int paused_noise;
+  int hold_start;
+  int held_back_bc;
 
   // latency-buffer injections from +lbuf_flip, shared with the SRAM model
   int flip_word[$];
@@ -162,18 +190,28 @@ module ptt_tb;
     return low + (high - low) * ($urandom_range(100000, 0) / 100000.0);
   endfunction
 
-  function automatic int bc_at(real t);
-    return $rtoi($floor((t - START_TIME) / bc_period));
-  endfunction
-
-  function automatic real phase_in_bc(real t);
-    real offset;
-    offset = t - START_TIME;
-    return offset - bc_period * $floor(offset / bc_period);
+  // Slip shift of a BC start, in ns
+  function automatic real slip_shift(int bc);
+    real shift;
+    shift = 0.0;
+    foreach (slip_bc[i]) if (slip_bc[i] < bc) shift += slip_late[i] ? core_period : -core_period;
+    return shift;
   endfunction
 
   function automatic real bc_start_time(int bc);
-    return START_TIME + bc * bc_period;
+    return START_TIME + bc * bc_period + slip_shift(bc);
+  endfunction
+
+  function automatic int bc_at(real t);
+    int bc;
+    bc = $rtoi($floor((t - START_TIME) / bc_period));
+    while (bc_start_time(bc) > t) bc--;
+    while (bc_start_time(bc + 1) <= t) bc++;
+    return bc;
+  endfunction
+
+  function automatic real phase_in_bc(real t);
+    return t - bc_start_time(bc_at(t));
   endfunction
 
   // Latency-buffer injections
@@ -182,11 +220,24 @@ module ptt_tb;
   function automatic int entry_written_after(real t);
     int j;
     real edge_time;
-    j = $rtoi($ceil((t - START_TIME - core_period) / bc_period));
+    j = bc_at(t - core_period);
+    if (bc_start_time(j) + core_period < t) j++;
     edge_time = bc_start_time(j) + core_period;
-    if (edge_time - t < 2.0 || t - (edge_time - bc_period) < 2.0)
+    if (edge_time - t < 2.0 || t - (bc_start_time(j - 1) + core_period) < 2.0)
       fail($sformatf("injection at %.1f ns lies within 2 ns of a latency-buffer write", t));
     return j - 6;
+  endfunction
+
+  // Injected entries, told to the model once slips near their time are planned
+  function automatic void resolve_injections(bit all);
+    foreach (flip_time[i]) begin
+      if (flip_entry[i] != NEVER || (!all && flip_time[i] >= bc_start_time(bc_now + 4))) continue;
+      flip_entry[i] = entry_written_after(flip_time[i]);
+      model.inject(flip_entry[i], flip_word[i], flip_bit[i]);
+      if (!(flip_entry[i] inside {injected})) injected.push_back(flip_entry[i]);
+      injected.sort();
+      $display("injection: bit %0d of word %0d in the entry of BC %0d, written after %.1f ns", flip_bit[i], flip_word[i], flip_entry[i], flip_time[i]);
+    end
   endfunction
 
   // Read +lbuf_flip=W:B:T[,W:B:T...] as the SRAM model does, and tell the model which entries it corrupts
@@ -210,26 +261,36 @@ module ptt_tb;
       flip_word.push_back(word);
       flip_bit.push_back(bit_index);
       flip_time.push_back(at);
-      flip_entry.push_back(entry_written_after(at));
-      model.inject(flip_entry[$], word, bit_index);
-      if (!(flip_entry[$] inside {injected})) injected.push_back(flip_entry[$]);
-      $display("injection: bit %0d of word %0d in the entry of BC %0d, written after %.1f ns", bit_index, word, flip_entry[$], at);
+      flip_entry.push_back(NEVER);
     end
-    injected.sort();
+    if (slips_wanted == 0) resolve_injections(1);
   endfunction
 
   // Clocks
 
   task automatic run_clocks();
     longint half;
+    longint rise_half;
+    longint fall_half;
+    int edge_bc;
     half = 0;
+    rise_half = 0;
+    fall_half = -1;
+    edge_bc = 0;
     core_clk = 0;
     bc_clk = 0;
     #(START_TIME);
     forever begin
       core_clk = (half % 2 == 0);
-      if (half % 6 == 0) bc_clk = 1;
-      if (half % 6 == 3) bc_clk = 0;
+      if (half == fall_half) bc_clk = 0;
+      if (half == rise_half) begin
+        bc_clk = 1;
+        fall_half = half + 3;
+        // slipped next edge
+        rise_half += 6;
+        edge_bc++;
+        foreach (slip_bc[i]) if (slip_bc[i] == edge_bc) rise_half += slip_late[i] ? 2 : -2;
+      end
       half++;
       #(START_TIME + half * core_period / 2.0 - $realtime);
     end
@@ -272,9 +333,8 @@ module ptt_tb;
     if (fe_bc[k] == model.link[k].next_marker_fe) fe_offset_aligned[k] = fe_offset[k];
     if (drift_watch[k] && model.link[k].uncertain_from == NEVER && model.link[k].next_open == NEVER &&
         (fe_offset[k] - fe_offset_aligned[k] > 0.5 * bc_period || fe_offset_aligned[k] - fe_offset[k] > 0.5 * bc_period)) begin
-      model.link[k].uncertain_from = fe_bc[k] + model.link[k].latency - 2;
-      model.link[k].flags_unknown = 1;
-      progress($sformatf("link %0d drifted half a BC, its data is no longer predicted", k));
+      model.lose_link(k, bc_now, fe_bc[k] + model.link[k].latency - 2);
+      progress($sformatf("link %0d drifted half a BC, its data and flags are no longer predicted", k));
     end
     return fe_pair[k][5:0];
   endfunction
@@ -312,6 +372,7 @@ module ptt_tb;
   function automatic void set_link_phase(int k, real phase);
     link_phase[k] = phase;
     link_retime[k] = 1;
+    model.link[k].transport = NEVER;
   endfunction
 
   // Downlink
@@ -344,6 +405,7 @@ module ptt_tb;
     start = bc_now + 2;
     if (downlink_free > start) start = downlink_free;
     if (earliest > start) start = earliest;
+    if (slip_hold) fail($sformatf("a frame from BC %0d was planned while a slip waits for a quiet downlink", start));
     return start;
   endfunction
 
@@ -368,6 +430,7 @@ module ptt_tb;
 
   task automatic write_reg(bit [6:0] addr, bit [15:0] data);
     int start;
+    while (slip_hold) @(tick_done);
     start = packet_start(0);
     put_frame(start, 32, packet_bits(1, addr, data));
     wait_until(start + 33);
@@ -377,6 +440,7 @@ module ptt_tb;
     int start;
     int seen;
     int limit;
+    while (slip_hold) @(tick_done);
     start = packet_start(0);
     put_frame(start, 32, packet_bits(0, addr, 16'h0000));
     wait_until(start + 32);
@@ -432,16 +496,30 @@ module ptt_tb;
       fail($sformatf("%s at %.3f ns of its BC, expected %.3f ns", name, phase, wanted));
   endfunction
 
-  // Check that data changes only at the BC start or the half-BC point
+  // Check that data changes only at the BC start or the half-BC point. In the 4-cycle BC of a late
+  // slip the next word's high half leaves at its second phase 2, a core cycle before the BC ends.
   function automatic void check_data_change(string name, real t);
+    int bc;
     real phase;
+    real length;
     real to_half;
+    real to_early;
     if (!check_outputs || !rst_n || t - fall_time < 0.01) return;
-    phase = phase_in_bc(t);
+    bc = bc_at(t);
+    phase = t - bc_start_time(bc);
+    length = bc_start_time(bc + 1) - bc_start_time(bc);
     to_half = phase - 1.5 * core_period;
+    to_early = slipped(bc, 1) ? phase - 3.0 * core_period : bc_period;
     edge_checks++;
-    if (phase > EDGE_TOLERANCE && phase < bc_period - EDGE_TOLERANCE && (to_half > EDGE_TOLERANCE || to_half < -EDGE_TOLERANCE))
+    if (phase > EDGE_TOLERANCE && phase < length - EDGE_TOLERANCE && (to_half > EDGE_TOLERANCE || to_half < -EDGE_TOLERANCE)
+        && (to_early > EDGE_TOLERANCE || to_early < -EDGE_TOLERANCE))
       fail($sformatf("%s changed at %.3f ns of its BC, away from the BC start and the half-BC point", name, phase));
+  endfunction
+
+  // Place of a falling forwarded-clock edge in its BC. After an early slip in BC S the clock falls
+  // a core period into BC S+1, when the rising register toggles again.
+  function automatic real falling_edge_place(real t);
+    return slipped(bc_at(t) - 1, 0) ? core_period : 2.5 * core_period;
   endfunction
 
   function automatic void check_reset_outputs();
@@ -482,7 +560,7 @@ module ptt_tb;
     int slot;
     t = $realtime;
     if (check_outputs && !trigger_unchecked && rst_n) begin
-      check_phase("trg_clk falling edge", t, 2.5 * core_period);
+      check_phase("trg_clk falling edge", t, falling_edge_place(t));
       if (t - trg_last_change < core_period - EDGE_TOLERANCE)
         fail($sformatf("trg_d changed %.3f ns before a trg_clk falling edge", t - trg_last_change));
       slot = wrap(bc_at(t - 2.0 * core_period), SLOTS);
@@ -511,7 +589,7 @@ module ptt_tb;
     int slot;
     t = $realtime;
     if (check_outputs && !readout_unchecked && rst_n) begin
-      check_phase("rdo_clk falling edge", t, 2.5 * core_period);
+      check_phase("rdo_clk falling edge", t, falling_edge_place(t));
       if (t - rdo_last_change < core_period - EDGE_TOLERANCE)
         fail($sformatf("rdo_d changed %.3f ns before an rdo_clk falling edge", t - rdo_last_change));
       slot = wrap(bc_at(t - 2.0 * core_period), SLOTS);
@@ -530,12 +608,19 @@ module ptt_tb;
     bit [11:0] wanted;
     bit [11:0] alternate;
     bit care;
+    bit absent;
     real complete;
     real first_edge;
     int latency;
-    model.expected_candidate(o - 5, wanted, alternate, care);
+    model.expected_slot(o, wanted, alternate, care, absent);
+    if (absent) begin
+      fail($sformatf("trigger slot of BC %0d carries %03h, where the slip in BC %0d leaves no word", o, seen, o - 1));
+      return;
+    end
+    check_probe(o - 5, seen);
     if (!care) return;
     model.candidates_checked++;
+    if (model.vetoed[wrap(o - 5, HISTORY)]) model.candidates_vetoed++;
     if (seen != wanted && seen != alternate) begin
       missed_bc++;
       fail($sformatf("candidate of deskewed BC %0d (sent in BC %0d) is %03h, expected %03h%s", o - 5, o, seen, wanted,
@@ -555,12 +640,25 @@ module ptt_tb;
     if (latency > latency_worst) latency_worst = latency;
   endfunction
 
+  // Whether the edges of slot o have all come by this tick. After an early slip in BC S the bc_clk
+  // edge of BC S comes before the last edge of slot S-1, and that of BC S+1 before the last of slot S.
+  function automatic bit slot_done(int o);
+    if (o > bc_now - 1) return 0;
+    if ((slipped(o, 0) || slipped(o + 1, 0)) && o > bc_now - 2) return 0;
+    return 1;
+  endfunction
+
   // Check both outputs for BC o once its slot has passed
   function automatic void check_slot(int o);
     int slot;
     bit required;
     bit live;
+    bit [11:0] wanted;
+    bit [11:0] alternate;
+    bit care;
+    bit absent;
     slot = wrap(o, SLOTS);
+    model.expected_slot(o, wanted, alternate, care, absent);
     live = rst_n && release_bc != NEVER && fall_bc < release_bc && o > release_bc;
     required = live && o >= release_bc + 5;
     if (trg_hi_seen[slot] && trg_lo_seen[slot] && live && !trigger_unchecked) begin
@@ -570,13 +668,18 @@ module ptt_tb;
         slots_measured++;
       end
       check_candidate(o, {trg_hi[slot], trg_lo[slot]}, slot);
+    end else if (required && !trigger_unchecked && absent) begin
+      // a BC without a word still counts for the throughput
+      slots_absent++;
+      if (measure_throughput) slots_measured++;
     end else if (required && !trigger_unchecked) begin
       missed_bc++;
       fail($sformatf("no complete trigger slot in BC %0d", o));
     end
     if (rdo_hi_seen[slot] && rdo_lo_seen[slot] && live && !readout_unchecked) begin
-      model.readout_byte(o, {rdo_hi[slot], rdo_lo[slot]});
-    end else if (required && !readout_unchecked) begin
+      if (absent) fail($sformatf("readout slot of BC %0d carries %02h, where the slip in BC %0d leaves no byte", o, {rdo_hi[slot], rdo_lo[slot]}, o - 1));
+      else model.readout_byte(o, {rdo_hi[slot], rdo_lo[slot]});
+    end else if (required && !readout_unchecked && !absent) begin
       fail($sformatf("no complete readout slot in BC %0d", o));
     end
 
@@ -595,7 +698,8 @@ module ptt_tb;
     else edges_since_release = 0;
     model.advance(bc_now);
     capture_downlink(bc_now);
-    if (bc_now >= 1) check_slot(bc_now - 1);
+    resolve_injections(0);
+    while (slot_done(next_slot)) check_slot(next_slot++);
     model.readback_watch(bc_now);
     if (check_outputs && rst_n && !test_mode && scan_out !== 4'h0) fail($sformatf("scan_out is %h in normal operation", scan_out));
     if (traffic_on) generate_traffic();
@@ -735,11 +839,15 @@ module ptt_tb;
     probe_accept_bc.delete();
   endtask
 
-  // Hold links in reset; move gives each a new clock phase, random when phase is negative
+  // Hold links in reset and release them; move gives each a new clock phase, random when phase is negative
   task automatic link_reset(bit [3:0] links, bit move, real phase, bit access_after, bit read_control);
+    link_hold(links, move, phase, read_control);
+    link_release(links, access_after);
+  endtask
+
+  task automatic link_hold(bit [3:0] links, bit move, real phase, bit read_control);
     int start;
     int close_bc;
-    int end_bc;
     bit [15:0] value;
     // set the bits
     start = packet_start(0);
@@ -761,7 +869,12 @@ module ptt_tb;
       read_reg(REG_CONTROL, value);
       if (value != {12'h000, control_shadow}) fail($sformatf("CONTROL reads 0x%04h while links are held", value));
     end
+  endtask
 
+  task automatic link_release(bit [3:0] links, bit access_after);
+    int start;
+    int end_bc;
+    bit [15:0] value;
     // release where the marker offset is clear of the 4-BC rule
     start = packet_start(0) + $urandom_range(15, 0);
     while (model.marker_offset(start + 33) < 6 || model.marker_offset(start + 33) > 15) start++;
@@ -835,7 +948,8 @@ module ptt_tb;
     int latency;
     read_reg(REG_LNK_FILL, fill);
     for (int k = 0; k < LINKS; k++) begin
-      transport = model.link[k].latency - fill[4 * k +: 4];
+      model.note_fill(k, fill[4 * k +: 4]);
+      transport = model.link[k].transport;
       latency = transport + $urandom_range(5, 3);
       if (latency < 5) latency = 5;
       if (latency > 15) latency = 15;
@@ -891,9 +1005,9 @@ module ptt_tb;
     if (track_per_mille > 0 && $urandom_range(999, 0) < track_per_mille) begin
       tower = tower_pool.size() > 0 && $urandom_range(9, 0) > 0 ? tower_pool[$urandom_range(tower_pool.size() - 1, 0)]
                                                                  : $urandom_range(TOWERS - 1, 0);
-      plan_track(tower, 3 * (bc_now + 36) + $urandom_range(2, 0));
+      if (!near_probe(bc_now + 36)) plan_track(tower, 3 * (bc_now + 36) + $urandom_range(2, 0));
     end
-    if (l1a_per_mille > 0 && $urandom_range(999, 0) < l1a_per_mille) l1a_at(bc_now + 2);
+    if (l1a_per_mille > 0 && $urandom_range(999, 0) < l1a_per_mille && !slip_hold) l1a_at(bc_now + 2);
     if (cover_injected) foreach (injected[i]) if (injected[i] + int'(model.l1_latency[8:0]) == bc_now + 2) l1a_at(bc_now + 2);
   endfunction
 
@@ -947,7 +1061,6 @@ module ptt_tb;
     int marker_read;
     // set its RD_BCID nibble to 0 and reset it
     progress($sformatf("link %0d realigned at a latency of 16 BC to overflow its FIFO", k));
-    model.link[k].flags_unknown = 1;
     value = model.rd_bcid;
     value[4 * k +: 4] = 4'h0;
     write_reg(REG_RD_BCID, value);
@@ -959,6 +1072,45 @@ module ptt_tb;
     read_reg(REG_STATUS, value);
     progress($sformatf("STATUS 0x%04h after the marker of link %0d was read", value, k));
     if (!value[k]) fail($sformatf("link %0d held its marker 16 BC without flagging an overflow", k));
+  endtask
+
+  // Overflow the FIFO of link k and follow its flag through a reset of the link
+  // Only the reset clears the flag, so a write of 1 to STATUS bits 3:0 must leave it set.
+  task automatic overflow_through_reset(int k);
+    bit [15:0] value;
+    bit [15:0] aligned;
+    int latency;
+    // raise its RD_BCID nibble by 10 and realign it
+    aligned = model.rd_bcid;
+    latency = aligned[4 * k +: 4] + 10;
+    if (latency > 15) latency = 15;
+    value = aligned;
+    value[4 * k +: 4] = latency;
+    progress($sformatf("link %0d realigned at a latency of %0d BC to overflow its FIFO", k, latency));
+    write_reg(REG_RD_BCID, value);
+    link_reset(4'b0001 << k, 0, 0.0, 0, 0);
+    wait_until(model.link[k].next_marker_read + 2);
+
+    // read it set, and still set after a write of 1
+    read_reg(REG_STATUS, value);
+    progress($sformatf("STATUS 0x%04h with the FIFO of link %0d overflowed", value, k));
+    if (!value[k]) fail($sformatf("link %0d held its marker %0d BC without flagging an overflow", k, latency));
+    write_reg(REG_STATUS, 16'h000F);
+    read_reg(REG_STATUS, value);
+    progress($sformatf("STATUS 0x%04h after a write of 1 to bits 3:0", value));
+    if (!value[k]) fail($sformatf("STATUS 0x%04h: a write of 1 to bits 3:0 cleared the overflow flag of link %0d", value, k));
+
+    // read it clear while held and after realigning at the old latency
+    link_hold(4'b0001 << k, 0, 0.0, 0);
+    read_reg(REG_STATUS, value);
+    progress($sformatf("STATUS 0x%04h while link %0d is held in reset", value, k));
+    if (value[k]) fail($sformatf("STATUS 0x%04h while link %0d is held in reset: its overflow flag is still set", value, k));
+    write_reg(REG_RD_BCID, aligned);
+    link_release(4'b0001 << k, 0);
+    wait_links_open();
+    read_reg(REG_STATUS, value);
+    progress($sformatf("STATUS 0x%04h after link %0d realigned at a latency of %0d BC", value, k, aligned[4 * k +: 4]));
+    if (value[k]) fail($sformatf("STATUS 0x%04h after the reset of link %0d: its overflow flag is still set", value, k));
   endtask
 
   // Run every register from bc_clk for a number of BC with scan_en low, then compare the four links.
@@ -1064,6 +1216,242 @@ module ptt_tb;
       fail($sformatf("%0d candidates around the mask clearings, expected one for each of the %0d pads", candidates_nonempty - counted, PADS));
   endtask
 
+  // BC phase slips
+
+  function automatic string direction_name(bit late);
+    if (late) return "late";
+    return "early";
+  endfunction
+
+  // Slip of a direction in BC bc
+  function automatic bit slipped(int bc, bit late);
+    foreach (slip_bc[i]) if (slip_bc[i] == bc && slip_late[i] == late) return 1;
+    return 0;
+  endfunction
+
+  // Direction of the next slip
+  // The net shift stays within one core cycle, which the FIFO fill margin of RD_BCID absorbs.
+  function automatic bit slip_direction();
+    bit late;
+    late = slip_net < 0 ? 1'b1 : slip_net > 0 ? 1'b0 : 1'($urandom_range(1, 0));
+    slip_net += late ? 1 : -1;
+    return late;
+  endfunction
+
+  // Quiet downlink and readout
+  function automatic bit slip_quiet(int span);
+    if (!model.readout_idle() || model.unresolved_accepts() > 0 || downlink_free > bc_now) return 0;
+    for (int b = bc_now + 1; b <= bc_now + span; b++) if (plan_tag[wrap(b, HISTORY)] == b && plan_nibble[wrap(b, HISTORY)] != 0) return 0;
+    if (cover_injected) foreach (injected[i]) if (in_range(injected[i] + int'(model.l1_latency[8:0]) - bc_now, -2, span)) return 0;
+    return 1;
+  endfunction
+
+  // Plan a slip in BC bc
+  function automatic void plan_slip(int bc, bit late);
+    slip_bc.push_back(bc);
+    slip_late.push_back(late);
+    model.slip(bc, late);
+    progress($sformatf("slip %0d planned: the bc_clk edge of BC %0d comes a core cycle %s, BC %0d has %0d core cycles",
+                       slip_bc.size(), bc, direction_name(late), bc, late ? 4 : 2));
+  endfunction
+
+  // Tracks kept off veto checks
+  function automatic bit near_probe(int n);
+    foreach (probe_fired[i]) if (n >= probe_fired[i] - 3 && n <= probe_fired[i] + 3) return 1;
+    return 0;
+  endfunction
+
+  // Deskewed time of a planned hit
+  function automatic int planned_third(int p, int s);
+    return 3 * ((s - int'(model.delay[p]) + 2) / 3) + int'(model.delay[p]);
+  endfunction
+
+  // Winner when tower t alone is hit in deskewed BC n
+  // The neighbouring logical pads share pads with the tower's and can fire too.
+  function automatic int probe_winner(int t, int n);
+    int fire_time[2][LOGICAL_PADS];
+    for (int quad = 0; quad < 2; quad++) begin
+      int own;
+      own = quad == 0 ? t / 8 : outer_of(t);
+      for (int j = 0; j < LOGICAL_PADS; j++) begin
+        int layers;
+        layers = 0;
+        fire_time[quad][j] = NEVER;
+        for (int q = 0; q < 4; q++) begin
+          if (pad_of(quad, q, j) != pad_of(quad, q, own)) continue;
+          layers++;
+          if (planned_third(pad_of(quad, q, own), 3 * n) < fire_time[quad][j]) fire_time[quad][j] = planned_third(pad_of(quad, q, own), 3 * n);
+        end
+        if (layers < 3) fire_time[quad][j] = NEVER;
+      end
+    end
+    for (int tower = 0; tower < TOWERS; tower++) begin
+      int inner;
+      int outer;
+      inner = fire_time[0][tower / 8];
+      outer = fire_time[1][outer_of(tower)];
+      if (model.tower_en[tower / 16][tower % 16] && inner != NEVER && outer != NEVER && inner - outer <= 1 && outer - inner <= 1)
+        return tower;
+    end
+    return NO_TOWER;
+  endfunction
+
+  // Fire a tower in deskewed BC n for a veto check in the slot of deskewed BC checked
+  // Its pads are unmasked and the winner has a valid map entry, so that release 2.1 sends a candidate.
+  function automatic void plan_probe(int n, int checked, int bc, bit late);
+    int towers[$];
+    int chosen;
+    int planned;
+    towers.delete();
+    for (int t = 0; t < TOWERS; t++) begin
+      int winner;
+      bit usable;
+      usable = 1;
+      for (int quad = 0; quad < 2; quad++)
+        for (int q = 0; q < 4; q++)
+          if (model.pad_mask[pad_of(quad, q, quad == 0 ? t / 8 : outer_of(t))]) usable = 0;
+      winner = probe_winner(t, n);
+      if (!usable || winner == NO_TOWER) continue;
+      if (model.map_known[winner] && model.map_word[winner][12] && model.map_word[winner][7:0] != 8'hFF) towers.push_back(t);
+    end
+    if (towers.size() == 0) begin
+      fail($sformatf("no tower can carry the veto check in deskewed BC %0d", n));
+      return;
+    end
+    chosen = towers[$urandom_range(towers.size() - 1, 0)];
+    planned = 0;
+    for (int q = 0; q < 4; q++) if (model.plan_skewed_hit(pad_of(0, q, chosen / 8), 3 * n) >= 0) planned++;
+    for (int q = 0; q < 4; q++) if (model.plan_skewed_hit(pad_of(1, q, outer_of(chosen)), 3 * n) >= 0) planned++;
+    if (planned != 8) fail($sformatf("veto check in deskewed BC %0d: %0d of 8 hits planned", n, planned));
+    probe_bc.push_back(checked);
+    probe_fired.push_back(n);
+    probe_slip.push_back(bc);
+    probe_late.push_back(late);
+    probe_vetoed.push_back(checked < bc + VETO_FIRST + VETO_BC);
+    probe_tower.push_back(chosen);
+    progress($sformatf("veto check: tower %0d fired in deskewed BC %0d, where tower %0d wins, for %s the %s slip in BC %0d",
+                       chosen, n, probe_winner(chosen, n), probe_place(checked, bc), direction_name(late), bc));
+  endfunction
+
+  function automatic string probe_place(int n, int bc);
+    if (n == bc + VETO_FIRST) return "the first BC vetoed after";
+    if (n == bc + VETO_FIRST + VETO_BC - 1) return "the last BC vetoed after";
+    return "the first BC after the veto of";
+  endfunction
+
+  // Veto check result
+  function automatic void check_probe(int n, bit [11:0] seen);
+    foreach (probe_bc[i]) begin
+      if (probe_bc[i] != n) continue;
+      progress($sformatf("veto check in %s the %s slip in BC %0d: slot of deskewed BC %0d sends %03h, release 2.1 would send %03h",
+                         probe_place(n, probe_slip[i]), direction_name(probe_late[i]), probe_slip[i], n, seen,
+                         model.candidate_unvetoed[wrap(probe_fired[i], HISTORY)]));
+      if (model.candidate_unvetoed[wrap(probe_fired[i], HISTORY)] == NO_CANDIDATE)
+        fail($sformatf("veto check in deskewed BC %0d not made: tower %0d gives no candidate even without the veto", n, probe_tower[i]));
+      else if (probe_vetoed[i] && seen != NO_CANDIDATE)
+        fail($sformatf("deskewed BC %0d sends %03h, and is not vetoed after the slip in BC %0d", n, seen, probe_slip[i]));
+      else if (!probe_vetoed[i] && seen == NO_CANDIDATE)
+        fail($sformatf("deskewed BC %0d sends no candidate, and is still vetoed after the slip in BC %0d", n, probe_slip[i]));
+      else if (n == probe_slip[i] + VETO_FIRST)
+        probes_checked[probe_late[i]]++;
+      else
+        ends_checked[probe_vetoed[i]]++;
+    end
+  endfunction
+
+  // One slip, or a pair within one veto, with a veto check at offset probe
+  // The RTL repeats or drops the downlink nibble of a slip and loses a readout byte, so accepts and
+  // frames wait for an idle readout and stop until three BC after the last slip; tracks go on.
+  task automatic slip_once(int probe, bit pair);
+    int lead;
+    int first;
+    int last;
+    int probed;
+    lead = probe != NO_PROBE ? 44 : 6;
+    slip_hold = 1;
+    hold_start = bc_now;
+    progress("downlink held back for a slip until the readout is idle");
+    while (!slip_quiet(lead + (pair ? 18 : 0) + 4) && bc_now < hold_start + SLIP_WAIT) @(tick_done);
+    if (bc_now >= hold_start + SLIP_WAIT) fail($sformatf("readout still busy %0d BC after the downlink was held back for a slip", SLIP_WAIT));
+    first = bc_now + lead;
+    last = first;
+    plan_slip(first, slip_direction());
+    // After an early slip no winner is loaded in BC S, so release 2.1's first cand_tower load
+    // after the flag takes the winner of deskewed BC S-4 once more
+    probed = first + probe;
+    if (probe != NO_PROBE) begin
+      paused_noise = model.noise_per_mille;
+      model.noise_per_mille = 0;
+      plan_probe(probe == VETO_FIRST && !slip_late[$] ? probed - 1 : probed, probed, first, slip_late[$]);
+    end
+    if (pair) begin
+      last = first + $urandom_range(14, 4);
+      plan_slip(last, slip_direction());
+      progress($sformatf("second phase error %0d BC after the first, within its veto", last - first));
+    end
+    progress($sformatf("readout idle after %0d BC, downlink held back until BC %0d", bc_now - hold_start, last + 3));
+    wait_until(last + 3);
+    slip_hold = 0;
+    held_back_bc += bc_now - hold_start;
+    progress("downlink free again");
+    cover_slip_entries(first);
+    if (pair) cover_slip_entries(last);
+    if (probe != NO_PROBE) begin
+      wait_until(probed + 1);
+      model.noise_per_mille = paused_noise;
+    end
+  endtask
+
+  // Accepts on the entries a slip moves
+  function automatic void cover_slip_entries(int bc);
+    int latency;
+    latency = int'(model.l1_latency[8:0]);
+    for (int n = bc - 6; n <= bc - 4; n++) begin
+      if (n + latency <= bc_now + 1) continue;
+      l1a_at(n + latency);
+    end
+  endfunction
+
+  // Veto check of slip i
+  // The first two check the first vetoed load, the fourth the last and the fifth the first free one;
+  // the third is the pair.
+  function automatic int probe_offset(int i);
+    if (!veto_probe_wanted) return NO_PROBE;
+    case (i)
+      0, 1: return VETO_FIRST;
+      3: return VETO_FIRST + VETO_BC - 1;
+      4: return VETO_FIRST + VETO_BC;
+      default: return NO_PROBE;
+    endcase
+  endfunction
+
+  // Slips at random BCs, then a BCR
+  task automatic run_slips(int first, int last);
+    int target[$];
+    int done;
+    if (slips_wanted == 0) return;
+    for (int i = 0; i < slips_wanted; i++) target.push_back($urandom_range(last, first));
+    target.sort();
+    progress($sformatf("%0d slips aimed at BC %0d to %0d", slips_wanted, first, last));
+    done = 0;
+    for (int i = 0; done < slips_wanted; i++) begin
+      bit pair;
+      pair = slip_pair_wanted && i == 2 && slips_wanted - done >= 2;
+      wait_until(target[done]);
+      slip_once(probe_offset(i), pair);
+      done += pair ? 2 : 1;
+    end
+    begin
+      int bcr;
+      while (slip_hold) @(tick_done);
+      bcr = packet_start(0);
+      plan_set(bcr, 4'b0010);
+      downlink_free = bcr + 1;
+      wait_until(bcr + 1);
+      progress($sformatf("BCR in BC %0d after the last slip", bcr));
+    end
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1093,6 +1481,9 @@ module ptt_tb;
     cover_injected = 1;
     traffic_on = 1;
     measure_throughput = 1;
+    fork
+      run_slips(bc_now + 100, bc_now + length - 500);
+    join_none
 
     // sustained traffic with a register access every 250 BC
     for (int step = 0; step < length / 250; step++) begin
@@ -1396,6 +1787,7 @@ module ptt_tb;
     wait_links_open();
     read_reg(REG_LNK_FILL, value);
     fill = value[4 * k +: 4];
+    model.note_fill(k, fill);
     progress($sformatf("link %0d aligned, LNK_FILL 0x%04h", k, value));
     if (fill < 1 || fill > 7) fail($sformatf("LNK_FILL of link %0d is %0d after alignment", k, fill));
     read_reg(REG_STATUS, value);
@@ -1485,6 +1877,8 @@ module ptt_tb;
     drift_watch[3] = 0;
     link_reset(4'b1000, 1, -1.0, 0, 0);
     wait_links_open();
+    read_reg(REG_STATUS, value);
+    if (value[3]) fail($sformatf("STATUS 0x%04h after the reset of link 3: its overflow flag is still set", value));
     write_reg(REG_STATUS, 16'h00FF);
     model.link[3].flags_unknown = 0;
     read_reg(REG_STATUS, value);
@@ -1627,6 +2021,13 @@ module ptt_tb;
     wait_bc(30);
     expect_probe_events(400);
 
+    // overflow one link and reset it, with no hits sent
+    traffic_on = 0;
+    wait_bc(60);
+    overflow_through_reset($urandom_range(LINKS - 1, 0));
+    traffic_on = 1;
+    wait_bc(30);
+
     // all links held and then rst_n
     progress("all links held, then rst_n");
     begin
@@ -1732,6 +2133,11 @@ module ptt_tb;
     load_map(0, TOWERS, 0, 0);
     enable_towers(0, TOWERS, 1000);
     wait_links_open();
+    // a slip moves the FIFO reads by a core cycle, which the fill margin of a chosen RD_BCID absorbs
+    if (slips_wanted > 0) begin
+      realign_links();
+      wait_links_open();
+    end
     mask_release();
     expect_no_upsets("the map, tower and mask writes");
 
@@ -1808,6 +2214,9 @@ module ptt_tb;
     spread_thirds = 3;
     model.noise_per_mille = 6;
     traffic_on = 1;
+    fork
+      run_slips(bc_now + 60, bc_now + 1200);
+    join_none
     wait_bc(1500);
     traffic_on = 0;
     wait_bc(60);
@@ -1896,7 +2305,61 @@ module ptt_tb;
     // read out the windows of these BCs
     drain_readout(1500);
     expect_no_upsets("the map and tower writes");
+
+    // meet a pending readback with MAP_DATA reads, far from the read point and on either side of it
+    progress("a MAP_DATA read ignored while a readback is pending leaves MAP_ADDR as it was");
+    write_reg(REG_L1_WINDOW, 16'h0003);
+    write_reg(REG_MAP_ADDR, 16'h00D7);
+    write_reg(REG_MAP_DATA, random_map_word(0, 0));
+    read_behind_readback(-33);
+    read_behind_readback(-READ_POINT - 1);
+    read_behind_readback(-READ_POINT);
+    drain_readout(300);
     progress($sformatf("%0d candidates checked, %0d with a tower, %0d events", model.candidates_checked, candidates_nonempty, model.events_seen));
+  endtask
+
+  // Read CHIP_ID behind a four-entry event, read MAP_DATA while that readback waits, then read MAP_ADDR
+  // The event of an accept in BC k on an idle readout is sent in BCs k+4 to k+68, so the readback
+  // starts in BC k+69. The MAP_DATA read ends offset BC from that start, and is taken only when the
+  // readback has started by the BC after the end of its packet.
+  task automatic read_behind_readback(int offset);
+    int accept_bc;
+    int start;
+    int map_end;
+    int seen;
+    bit taken;
+    bit [15:0] wanted;
+    write_reg(REG_MAP_ADDR, 16'h00D7);
+
+    // place the accept and the three reads
+    accept_bc = bc_now + 40;
+    start = accept_bc + 4 + 1 + 16 * 4;
+    map_end = start + offset;
+    if (packet_start(map_end - 65) != map_end - 65 || !model.readout_idle() || model.unresolved_accepts() > 0)
+      fail($sformatf("reads around the readback of BC %0d could not be placed", start));
+    taken = offset + READ_POINT >= 0;
+    wanted = taken ? 16'h00D8 : 16'h00D7;
+    seen = model.readbacks_seen;
+    l1a_at(accept_bc);
+    put_frame(map_end - 65, 32, packet_bits(0, REG_CHIP_ID, 16'h0000));
+    put_frame(map_end - 32, 32, packet_bits(0, REG_MAP_DATA, 16'h0000));
+    put_frame(map_end + 1, 32, packet_bits(0, REG_MAP_ADDR, 16'h0000));
+    progress($sformatf("MAP_DATA read ends in BC %0d, %0d BC %s the readback ahead of it starts", map_end, offset < 0 ? -offset : offset,
+                       offset < 0 ? "before" : "after"));
+
+    // check that the readback ahead starts where planned
+    wait_until(start + 2);
+    if (model.last_readback_start != start)
+      fail($sformatf("readback behind the event started in BC %0d, not in BC %0d, so the MAP_DATA read missed its place", model.last_readback_start, start));
+
+    // check that MAP_ADDR stepped only for a taken read
+    wait_until(map_end + 33 + 40);
+    progress($sformatf("%0d readbacks, MAP_ADDR 0x%04h", model.readbacks_seen - seen, model.last_readback_data));
+    if (model.readbacks_seen - seen != 2 + taken)
+      fail($sformatf("%0d readbacks for the reads of CHIP_ID, MAP_DATA and MAP_ADDR, expected %0d", model.readbacks_seen - seen, 2 + taken));
+    else if (model.last_readback_data != wanted)
+      fail($sformatf("MAP_ADDR reads 0x%04h after a MAP_DATA read %s, expected 0x%04h", model.last_readback_data,
+                     taken ? "that was taken" : "that met a pending readback", wanted));
   endtask
 
   // Verdict
@@ -1915,6 +2378,22 @@ module ptt_tb;
              model.entries_checked, edge_checks);
     $display("summary: %0d injections, %0d flagged latency-buffer words, %0d parity errors counted",
              flip_entry.size(), model.flagged_words, model.parity_count);
+    if (slip_bc.size() > 0 || slips_wanted > 0) begin
+      int early;
+      early = 0;
+      foreach (slip_late[i]) if (!slip_late[i]) early++;
+      if (slip_bc.size() < slips_wanted) fail($sformatf("%0d of %0d slips made", slip_bc.size(), slips_wanted));
+      if (veto_probe_wanted && (probes_checked[0] == 0 || probes_checked[1] == 0))
+        fail($sformatf("veto checked after %0d early and %0d late slips, wanted both", probes_checked[0], probes_checked[1]));
+      if (veto_probe_wanted && slips_wanted >= 5 && (ends_checked[0] == 0 || ends_checked[1] == 0))
+        fail($sformatf("end of the veto checked in %0d last vetoed and %0d first free BCs, wanted both", ends_checked[1], ends_checked[0]));
+      if (slip_hold) fail($sformatf("downlink still held back for a slip since BC %0d", hold_start));
+      $display("summary: %0d slips (%0d early, %0d late), %0d vetoed candidates among those compared, %0d trigger slots left empty by early slips, first vetoed BC checked after %0d early and %0d late slips, last vetoed BC after %0d, first BC after a veto after %0d",
+               slip_bc.size(), early, slip_bc.size() - early, model.candidates_vetoed, slots_absent, probes_checked[0], probes_checked[1],
+               ends_checked[1], ends_checked[0]);
+      $display("summary: downlink held back for slips in %0d BC, %0d entries read around slips, %0d of them moved by a late slip",
+               held_back_bc, model.slip_entries_read, model.slip_entries_moved);
+    end
     $display("summary: %0d bench errors, %0d model mismatches, %0d missed BC", bench_errors, model.errors, missed_bc);
     if (bench_errors == 0 && model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1958,6 +2437,13 @@ module ptt_tb;
     latency_count = 0;
     candidates_nonempty = 0;
     edge_checks = 0;
+    slots_absent = 0;
+    next_slot = 0;
+    slip_hold = 0;
+    slip_net = 0;
+    held_back_bc = 0;
+    probes_checked = '{0, 0};
+    ends_checked = '{0, 0};
     traffic_on = 0;
     track_per_mille = 0;
     l1a_per_mille = 0;
@@ -1985,11 +2471,23 @@ module ptt_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.3166;
     bc_period = 3.0 * core_period;
+    if (!$value$plusargs("slips=%d", slips_wanted)) slips_wanted = 0;
+    slip_pair_wanted = $test$plusargs("slip_pair");
+    veto_probe_wanted = $test$plusargs("veto_check");
 
     // give every test its own random sequence
     foreach (test_name[i]) seed = seed * 31 + test_name[i];
     void'($urandom(seed));
     $display("test %s, seed %0d, core period %.4f ns", test_name, seed, core_period);
+    if (slips_wanted > 0) begin
+      string pair_text;
+      string probe_text;
+      pair_text = "";
+      probe_text = "";
+      if (slip_pair_wanted) pair_text = ", two of them within one veto";
+      if (veto_probe_wanted) probe_text = ", the veto checked at both ends";
+      $display("%0d BC phase slips%s%s", slips_wanted, pair_text, probe_text);
+    end
     read_injections();
 
 
