@@ -198,7 +198,7 @@ The findings below concern the balanced clock tree, the setup margin and the spa
 Release 2.2: candidate veto after a BC phase error
 ---------------------------------------------------
 
-The findings below concern the candidate veto of release 2.2 and its metal-only change (specification, section Candidate veto after a BC phase error). The last column names the tests and runs that cover each finding. Their results are in the run record Release 2.2.
+The findings below concern the candidate veto of release 2.2 and its metal-only change (specification, section Candidate veto after a BC phase error). The last column names the tests and runs that cover each finding. Their results are in the run record Release 2.2. The targets named here run at commit bbe4f17. Release 2.3 builds the veto from synthesis and scans its count, so V4 to V7 do not apply to it, and its slip runs and the planted fault ``no_veto`` of sign-off's ``faults`` check cover V1 to V3.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,33 @@ The findings below concern the candidate veto of release 2.2 and its metal-only 
      - minor
      - One spare gate holds the veto off while ``test_mode`` is high, so only the count itself is untested by scan.
      - The specification lists the count as untested by scan, and sign-off ``equiv`` compares the chip with ``test_mode`` held at 0
+
+Release 2.3: repairs of the RTL and the scan stitch
+----------------------------------------------------
+
+The findings below hold for releases 2.1 and 2.2 and are repaired in release 2.3 (implementation plan, section Repairs in a new layout). Each RTL fault is planted again by a patch in ``tests/cases`` and must fail the testbench in sign-off's ``faults`` check. Their results are in the run record Release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A link reset does not clear the link's overflow bit in ``STATUS``, and a write of 1 clears it. The core-domain register held the synchronized flag until a write, so the overflow that the bring-up can cause before the BCR stayed set for good, and a later overflow of that link, which moves its hits one BC against the other links, was never seen.
+     - serious
+     - Bits 3:0 load the synchronized flags in every cycle and are left out of the write-1 clear, which covers bits 9:4 only.
+     - The testbench overflows a link's FIFO and reads ``STATUS`` before, during and after the link's reset, and writes 1 to bits 3:0. Sign-off ``faults``: ``status_overflow_sticky``
+   * - P2
+     - A ``MAP_DATA`` read that is ignored still steps ``MAP_ADDR``. Every good read packet raised ``reg_read``, and only the readout dropped the request two BC later, after ``ptt_tower`` had read the map and stepped the address. A host that resends the missing read gets the next word.
+     - serious
+     - The read is taken or ignored once, at the end of its packet, with ``readback_busy``, so no unit acts on an ignored read. The point at which a read meets a pending readback moves two BC earlier, as the specification states (section Readout).
+     - The testbench sends a ``MAP_DATA`` read while a readback waits behind an event, then reads ``MAP_ADDR``. Sign-off ``faults``: ``read_ignored_late``
+   * - P3
+     - The scan stitch did not order a segment as a snake. The sort took the signed height as its outer key and the column only for ties, so consecutive flops hopped across the whole width of their band, which cost wire, shift power and shift-mode hold buffers. The chains still shifted correctly.
+     - minor
+     - The segment is sorted by height first and by column last, which gives the west-to-east snake over 50 um columns.
+     - ``make snake-order`` on the column example and random sets (``make snake-order-bad`` fails on the old sort), and ``make chain-hops`` on the routed chips of release 2.1 and 2.3 in the run record

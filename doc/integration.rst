@@ -3,12 +3,17 @@ Savonlinna-PTT integration notes
 
 Savonlinna-PTT is delivered as a complete die, ``ptt_chip``, 4092.00 x 1277.64 um, with its own pad ring and seal ring. These notes give what you need to place it on a board and bring it up. The behaviour at the ports and registers is defined in the specification (Savonlinna-PTT interface), and the pad ring, clocking and budgets are derived in the Savonlinna-PTT implementation plan. Figures that were measured name the run that gave them. They come from the signed-off chip of release 1.0 (``runs/release.rst``) unless a section names another release.
 
+Release 2.3
+-----------
+
+Release 2.3 has the function of release 2.2, except that ``STATUS`` bits 3:0 follow the link's overflow flag and a read that meets a pending readback is ignored before any unit acts on it (specification, sections Registers and Readout). It is built again from synthesis in release 2.2's die, pad ring, macro row and power grid, and its pinout is unchanged, so it fits the same package, bonding diagram and board. The veto count is scanned like every other register, so generate the scan patterns from the release 2.3 netlist. Releases 2.1 and 2.2 stay buildable from commit bbe4f17, where ``make signoff`` builds and signs off release 2.1 and then release 2.2 on it.
+
 Release 2.2
 -----------
 
 Release 2.2 is release 2.1 with the candidate veto after a BC phase error (specification, section Candidate veto after a BC phase error). For 18 BC after a phase error, that is after ``STATUS`` bit 8 sets, the chip sends no candidate (0xFFF on ``trg_d``) and writes candidate 0xFFF and tower 0xFF into the latency buffer. Nothing else changes at the ports and registers, and release 2.1's behaviour after a slip, which the specification states in section Outputs after a slip, stays as it was. Treat the 18 BC after a phase error as empty, send nothing on the downlink around a suspected slip, and send a BCR after a late slip.
 
-Release 2.2 is a metal-only change of release 2.1. Every cell keeps its master, name and place, fill cells included, and only the wiring on Metal1 to Metal5 and their vias changes. The die, pad ring, pinout, pad cells, port budgets and views stay release 2.1's, so the package, bonding diagram and board stay as they are, and ``doc/pinout.csv`` still applies. The fab remakes only the masks that ``make gds-layers`` lists as differing from release 2.1's GDS: Metal1 to Metal5 and Via1 to Via4, their drawn shapes and, on Metal2 to Metal5, their fill. Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay release 2.1's masks.
+Release 2.2 is a metal-only change of release 2.1. Every cell keeps its master, name and place, fill cells included, and only the wiring on Metal1 to Metal5 and their vias changes. The die, pad ring, pinout, pad cells, port budgets and views stay release 2.1's, so the package, bonding diagram and board stay as they are, and ``doc/pinout.csv`` still applies. The fab remakes only the masks that differ from release 2.1's GDS: Metal1 to Metal5 and Via1 to Via4, their drawn shapes and, on Metal2 to Metal5, their fill. Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay release 2.1's masks.
 
 The count is five spare flops behind their cluster gates, which now open on the phase-2 decode. They are not scan cells and are on no scan chain, so scan does not test them, and the scan patterns of release 2.1 still apply. The veto is held off in test mode. The change and its figures are in the run record Release 2.2.
 
@@ -202,7 +207,7 @@ Clocks
      - up to 20 MHz (50 ns)
      - Shift clock of every scan chain
 
-Both core clocks must run during reset and for as long as the chip is in use. A duty-cycle error of ``core_clk`` takes hold margin from one edge of the forwarded clocks, because the falling-edge launches use it. The link FIFOs absorb the drift of each ``lnk_clk``, so a link that drifts by more than its FIFO margin underflows or overflows and must be reset (see the link alignment below).
+Both core clocks must run during reset and for as long as the chip is in use. A link clock may stop, for example while its front end is off. Its link then underflows at every read, and you align it again with ``LNK_RESET`` once the clock runs. A duty-cycle error of ``core_clk`` takes hold margin from one edge of the forwarded clocks, because the falling-edge launches use it. The link FIFOs absorb the drift of each ``lnk_clk``, so a link that drifts by more than its FIFO margin underflows or overflows and must be reset (see the link alignment below).
 
 Every input takes a 1 ns transition. The links' data changes 1.5 to 6.2 ns after the rising edge of their clock, and ``ctl_d`` 2.0 to 12.0 ns after the rising edge of ``bc_clk``.
 
@@ -239,8 +244,8 @@ Link alignment
 A link carries no frame marker, so each link's word order and latency are set by an alignment after its reset. The front end must follow this procedure:
 
 #. Set the link's bit in ``LNK_RESET`` for at least 4 BC, then clear it.
-#. While the link is in reset and for at least 32 BC after the bit is cleared, send the alignment pattern instead of hits: in every BC whose front-end BCID is a multiple of 16, word A = 0x3F and word B = 0x21 (the marker), and A = B = 0x00 in all other BCs.
-#. The chip takes the first 0x3F followed directly by 0x21 as word A of the marker BC, and starts writing the link's FIFO from it. A marker that starts 4 BC or more after the bit is cleared is always taken, and one that starts 2 to 4 BC after it may be.
+#. While the link is in reset and for 32 to 48 BC after the bit is cleared, send the alignment pattern instead of hits: in every BC whose front-end BCID is a multiple of 16, word A = 0x3F and word B = 0x21 (the marker), and A = B = 0x00 in all other BCs.
+#. The chip takes the first 0x3F followed directly by 0x21 as word A of the marker BC, and starts writing the link's FIFO from it. A marker that starts 4 BC or more after the bit is cleared is always taken, and an earlier one may be.
 #. The read side reads the marker in the first BC whose BCID is congruent to the link's field of ``RD_BCID`` modulo 16, and from then on exactly one entry each BC. The link latency *L* is the smallest value congruent to that field modulo 16 that exceeds the transport delay to the FIFO head.
 #. Read ``STATUS`` and ``LNK_FILL``. The link's aligned bit (``STATUS`` bits 15:12) must be set and its fill must be 3 to 5 entries. If it is not, change the link's ``RD_BCID`` field by the difference and repeat its reset.
 

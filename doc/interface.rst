@@ -12,7 +12,9 @@ Release 2.0 is a new RTL version and is built again from synthesis. Its sources 
 
 Release 2.1 keeps release 2.0's function, cycle for cycle at every port in normal operation, with the same difference after a BC phase slip (section Clock gating). Its RTL changes are for setup margin only, with their reasons in release 2.0's worst-path record and the trial of release 2.1 (run record Release 2.1 trial): each latency-buffer and derandomizer macro has its own control registers, and the L1 queue forms the same latency-buffer read address ahead of its start decision (implementation plan, section Margin recovery and spare cells). The chip also holds spare cells without function (section Spare cells). The testbench, the reference model and the SRAM model stay release 1.1's and locked. The RTL of release 2.1 is frozen as it stands at commit e5895cc, after its first full pass; no RTL file changed up to the release commit 49564b7.
 
-Release 2.2 adds the candidate veto after a BC phase error (section Candidate veto after a BC phase error) as a metal-only change of release 2.1. Its RTL, testbench, reference model and 512 x 32 SRAM model are release 2.1's with the patches ``eco/veto_rtl.patch`` and ``eco/veto_bench.patch``, which ``make veto-src`` applies to copies in ``build/veto_src``. The files in ``rtl/``, ``tb/`` and ``model/`` stay release 2.1's, and release 2.1's testbench stays as released.
+Release 2.2 adds the candidate veto after a BC phase error (section Candidate veto after a BC phase error) as a metal-only change of release 2.1. Its RTL, testbench, reference model and 512 x 32 SRAM model are release 2.1's with the patches ``eco/veto_rtl.patch`` and ``eco/veto_bench.patch``.
+
+Release 2.3 is built again from synthesis, with the veto in ``rtl/``, ``tb/`` and ``model/``. Its function is release 2.2's, except that ``STATUS`` bits 3:0 follow the link's overflow flag and a read that meets a pending readback is ignored before any unit acts on it.
 
 Clocks and cycle numbering
 --------------------------
@@ -103,13 +105,13 @@ Hit links
 
 Each link carries two chamber layers of six pads. Link *k* carries layer 2\ *k* and layer 2\ *k*\ +1, so links 0 and 1 form the inner quadruplet (layers 0 to 3) and links 2 and 3 the outer one (layers 4 to 7). A BC is sent as two 6-bit words on consecutive rising edges of ``lnk_clk``: word A (layer 2\ *k*, bit *i* is pad *i*) and then word B (layer 2\ *k*\ +1). A 1 is a hit. Data changes 1.5 to 6.2 ns after the rising edge of the link's clock.
 
-The link has no frame marker, so word order and latency are set by alignment. While a link is in reset and for at least 32 BC after the reset ends, the front end sends the alignment pattern instead of hits: in every BC whose front-end BCID is a multiple of 16 it sends A = 0x3F and B = 0x21 (the marker), and in all other BCs A = B = 0x00.
+The link has no frame marker, so word order and latency are set by alignment. While a link is in reset and for 32 to 48 BC after the reset ends, the front end sends the alignment pattern instead of hits: in every BC whose front-end BCID is a multiple of 16 it sends A = 0x3F and B = 0x21 (the marker), and in all other BCs A = B = 0x00.
 
 After its reset, the capture logic takes the first 0x3F that is followed directly by 0x21 as word A of the marker BC, and writes the link's elastic FIFO (8 entries) with one entry per BC from then on. Nothing is written before the marker. The read side waits until the marker is at the head of the FIFO and then reads it in the first BC whose BCID is congruent to ``RD_BCID`` of that link modulo 16. From then on it reads exactly one entry per BC, at phase 0, and never re-centres. The link latency is therefore fixed by ``RD_BCID``: if the front end keeps its BCID equal to the chip's, the word pair sent in front-end BC *b* is read in core BC *b* + *L*, where *L* is congruent to ``RD_BCID`` modulo 16 and is the smallest such value that exceeds the transport delay to the FIFO head. Choose ``RD_BCID`` so that the FIFO keeps margin for drift in both directions (a fill of 3 to 5 entries).
 
-A read from an empty FIFO (underflow) gives no hits for that BC and sets the link's underflow flag. A write into a full FIFO (overflow) is dropped and sets the overflow flag. Both flags are sticky in ``STATUS``. The overflow flag is held in the link's own clock domain and stays set until the link is reset. The fill level seen by the read side is in ``LNK_FILL``. Neither event re-aligns the link: an underflow holds the read pointer, so the link latency grows by one BC, and an overflow drops an entry, so it shrinks by one. Reset the link to align it again.
+A read from an empty FIFO (underflow) gives no hits for that BC and sets the link's underflow flag. A write into a full FIFO (overflow) is dropped and sets the overflow flag. The underflow flag is sticky in ``STATUS``. The overflow flag is held in the link's own clock domain and stays set until the link is reset. The fill level seen by the read side is in ``LNK_FILL``. Neither event re-aligns the link: an underflow holds the read pointer, so the link latency grows by one BC, and an overflow drops an entry, so it shrinks by one. Reset the link to align it again.
 
-The link's 12 lanes deliver no hits while it is in reset, while it aligns, and until 48 BC after its marker is read, which covers the rest of the pattern and the deskew flush.
+The link delivers no hits, to its lanes or to the latency buffer, while it is in reset and while it aligns, and it drops the hits read in the BC of its marker and in the 47 BC after it, which covers the rest of the pattern and the deskew flush.
 
 Hit numbering
 -------------
@@ -168,9 +170,9 @@ Control downlink
      - DATA
      - Packet bit, most significant bit first
 
-A BCR in BC *k* makes the BCID of BC *k* + 1 zero. The BCID otherwise counts BCs modulo 4096. An L1 accept in BC *k* selects the window of ``L1_WINDOW`` + 1 latency-buffer entries that starts with the entry of BC *k* - ``L1_LATENCY`` and gets the next L1ID. The L1ID counts accepts from 0 after ``rst_n``, modulo 65536, including accepts that are lost.
+A BCR in BC *k* makes the BCID of BC *k* + 1 zero. After ``rst_n`` the BCID is free until the first BCR. The BCID otherwise counts BCs modulo 4096. An L1 accept in BC *k* selects the window of ``L1_WINDOW`` + 1 latency-buffer entries that starts with the entry of BC *k* - ``L1_LATENCY`` and gets the next L1ID. The L1ID counts accepts from 0 after ``rst_n``, modulo 65536, including accepts that are lost.
 
-A configuration packet is exactly 32 BC with FRAME high, followed by at least one BC with FRAME low. Its bits are: 31 write (1) or read (0), 30:24 register address, 23:16 zero, 15:0 write data (ignored on a read). A write takes effect in the second BC after the packet's last bit, that is, after the BC with FRAME low that ends the packet: from its first core cycle, or from its second for the ``DESKEW`` registers. A read returns a readback packet on the readout. A frame of another length, or a nonzero bit in 23:16, sets the packet error flag and the packet is dropped.
+A configuration packet is exactly 32 BC with FRAME high, followed by at least one BC with FRAME low. Its bits are: 31 write (1) or read (0), 30:24 register address, 23:16 zero, 15:0 write data (ignored on a read). A write takes effect in the second BC after the packet's last bit, that is, after the BC with FRAME low that ends the packet (BC *F*): from its first core cycle, or from its second for the ``DESKEW`` registers. A read returns a readback packet on the readout. The readback carries the register's value at the end of BC *F*. A frame of another length, or a nonzero bit in 23:16, sets the packet error flag and the packet is dropped.
 
 Registers
 ---------
@@ -227,7 +229,7 @@ All registers are 16 bits. Configuration registers are triplicated and corrected
    * - 0x0A
      - ``LBUF_PARITY``
      - 0x0000
-     - Releases 1.1 and 2.0: copied latency-buffer entries with at least one parity error, saturating, read only, any write clears it. Release 1.0 reads 0
+     - Release 1.1 and later: copied latency-buffer entries with at least one parity error, saturating, read only, any write clears it. Release 1.0 reads 0
    * - 0x10 to 0x1A
      - ``TOWER_EN``
      - 0x0000
@@ -264,19 +266,19 @@ Each BC writes one 96-bit entry made of three 32-bit words. Bit 31 of each word 
    * - 2
      - 11:0 BCID, 19:12 winning tower (0xFF if none), 30:20 zero
 
-The entry of BC *m* holds the hits read from the links in BC *m* (before deskew, after the link mask), the candidate, tower and BCID of deskewed BC *m*. It is written during BC *m* + 6 and holds 512 BC. An L1 accept copies its window to the derandomizer in the L1 order of arrival. An event is sent stale when its copy starts more than 500 BC after the BC of its first entry, or when any of its entries lies before the first BC after ``rst_n``. A stale event is one derandomizer word with the stale flag set and the entry zeroed, and it counts in ``L1_OVERFLOW``. A window never mixes old and new data.
+The entry of BC *m* holds the hits read from the links in BC *m* (before deskew and the pad mask, after the link mask), the candidate, tower and BCID of deskewed BC *m*. It is written during BC *m* + 6 and holds 512 BC. An L1 accept copies its window to the derandomizer in the L1 order of arrival. An event is sent stale when its copy starts more than 500 BC after the BC of its first entry, or when any of its entries lies before the first BC after ``rst_n``, the BC in which the outputs start. A stale event is one derandomizer word with the stale flag set and the entry zeroed, and it counts in ``L1_OVERFLOW``. A window never mixes old and new data.
 
 Parity check (release 1.1)
 --------------------------
 
-Release 1.1 checks the parity of every latency-buffer word that the L1 copy reads, and release 2.0 keeps the check unchanged. A word whose 32 bits hold an odd number of ones sets its flag in bits 106:104 of the derandomizer word that carries the entry (bit 104 for word 0). ``LBUF_PARITY`` counts the copied entries with at least one flag. An entry with errors in several words counts once, and a stale event, which reads nothing, has no flags and counts nothing. A write to ``LBUF_PARITY`` clears it, and an entry counted in the cycle of the write still counts, as for ``L1_OVERFLOW``. The count stops at 0xFFFF.
+Release 1.1 and later check the parity of every latency-buffer word that the L1 copy reads. A word whose 32 bits hold an odd number of ones sets its flag in bits 106:104 of the derandomizer word that carries the entry (bit 104 for word 0). ``LBUF_PARITY`` counts the copied entries with at least one flag. An entry with errors in several words counts once, and a stale event, which reads nothing, has no flags and counts nothing. A write to ``LBUF_PARITY`` clears it, and an entry counted in the cycle of the write still counts, as for ``L1_OVERFLOW``. The count stops at 0xFFFF.
 
 The flags and the count are defined for ``L1_LATENCY`` in its specified range of 10 to 480. With a smaller latency the copy can read an entry that has not been written since power-up, and its flags then mean nothing. Release 1.0 has no parity check, and bits 106:104 and register 0x0A read 0 there. Even parity finds every odd number of upset bits in a word and no even number.
 
 L1 queue and derandomizer
 -------------------------
 
-L1 accepts wait in a queue of 8. An accept that finds the queue full is lost and counted in ``L1_OVERFLOW``, and its L1ID is skipped. An event is copied only when the derandomizer (256 words of 128 bits) has room for all its words, so the derandomizer never overflows, and an L1 accept while it is full waits in the queue.
+L1 accepts wait in a queue of 8. An accept that finds the queue full is lost and counted in ``L1_OVERFLOW``, and its L1ID is skipped. Events are copied one at a time into the derandomizer (256 words of 128 bits). The oldest waiting accept is copied from the first BC in which the copy before it has ended and the derandomizer has room for all its words, and a copy ends within 3 BC. The derandomizer therefore never overflows, and an L1 accept while it is full waits in the queue. A word leaves the derandomizer two BC before its first byte is sent.
 
 .. list-table::
    :header-rows: 1
@@ -292,16 +294,16 @@ L1 accepts wait in a queue of 8. An accept that finds the queue full is lost and
    * - 107
      - Stale
    * - 106:104
-     - Releases 1.1 and 2.0: parity error of latency-buffer word 2, 1 and 0 of the entry (zero when stale). Release 1.0: zero
+     - Release 1.1 and later: parity error of latency-buffer word 2, 1 and 0 of the entry (zero when stale). Release 1.0: zero
    * - 103:96
      - Zero
    * - 95:0
-     - Latency-buffer entry (zero when stale)
+     - Latency-buffer entry, word *k* in bits 32\ *k*\ +31:32\ *k* (zero when stale)
 
 Readout
 -------
 
-The readout sends one byte per BC on ``rdo_d``: bits 7:4 from the start of the BC and bits 3:0 from half a BC later, with ``rdo_clk`` timed as ``trg_clk``. Between packets it sends 0x00. An event is the byte 0xA5 followed by each of its derandomizer words, most significant byte first (16 bytes each). A readback is the byte 0xB7 followed by the address (bit 7 zero) and the data, high byte first. A readback waits for the end of the event in progress and goes before the next event. One readback can be pending, and a read request while one is pending is ignored. While the core is in reset ``rdo_d`` is 0 and ``rdo_clk`` is low.
+The readout sends one byte per BC on ``rdo_d``: bits 7:4 from the start of the BC and bits 3:0 from half a BC later, with ``rdo_clk`` timed as ``trg_clk``. Between packets it sends 0x00. An event is the byte 0xA5 followed by each of its derandomizer words, most significant byte first (16 bytes each). A readback is the byte 0xB7 followed by the address (bit 7 zero) and the data, high byte first. A readback goes before every event that has not started by BC *F* + 3 and waits for the end of one that has. A read is ignored when an earlier readback has not started by BC *F* + 1. With the readout idle, a readback starts in BC *F* + 4, and the event of an accept in BC *k* starts in BC *k* + 4. While the core is in reset ``rdo_d`` is 0 and ``rdo_clk`` is low.
 
 Resets
 ------
@@ -314,12 +316,12 @@ Resets
      - Effect
    * - ``rst_n`` low
      - 4 BC (100 ns)
-     - Every domain, asserted at once and released on each domain's own clock within 3 of its cycles. Registers take their reset values, every link aligns anew and the latency buffer counts as empty
+     - Every domain, asserted at once and released on each domain's own clock within 3 of its cycles. Registers take their reset values, every link aligns anew, the latency buffer counts as empty and the map contents are free until the map is loaded again
    * - ``LNK_RESET`` bit *k* set
      - 4 BC
      - Link *k* alone: its capture stops, its FIFO empties, its read side returns to alignment and its lanes are masked. Other links, the trigger path and the readout run on. The link aligns again after the bit is cleared
 
-Downlink bits captured from the fourth ``bc_clk`` rising edge after ``rst_n`` rises are accepted, and earlier ones are ignored. The trigger and readout outputs send their first BC, with their forwarded clocks, from the fourth or fifth ``bc_clk`` rising edge after ``rst_n`` rises, because the core waits for a ``bc_clk`` edge to find its phase. Before that they keep their reset values. After ``LNK_RESET`` is cleared the link accepts the first marker that starts 4 BC or more later, and it may also take one that starts 2 to 4 BC later. In test mode (``test_mode`` high) every domain takes its reset straight from ``rst_n``, and ``LNK_RESET`` does not reach the link clock domains.
+Downlink bits captured from the fourth ``bc_clk`` rising edge after ``rst_n`` rises are accepted, and earlier ones are ignored. The trigger and readout outputs send their first BC, with their forwarded clocks, from the fourth or fifth ``bc_clk`` rising edge after ``rst_n`` rises, because the core waits for a ``bc_clk`` edge to find its phase. Before that they keep their reset values. After a link's reset ends (``rst_n`` rises or ``LNK_RESET`` is cleared), the link takes the first marker that starts 4 BC or more later, and it may also take an earlier one. In test mode (``test_mode`` high) every domain takes its reset straight from ``rst_n``, and ``LNK_RESET`` does not reach the link clock domains.
 
 Test mode
 ---------
@@ -413,7 +415,7 @@ The cluster gate never opens, in normal operation or in shift mode, so the spare
 Candidate veto after a BC phase error (release 2.2)
 ---------------------------------------------------
 
-A BC phase error means that a ``bc_clk`` edge reached the core in the wrong phase. The core reloads its phase counter to 2 and sets ``STATUS`` bit 8, and one BC lasts 2 core cycles (an early slip) or 4 (a late slip). Hits that are in the deskew lines or in the forming window at that moment leave them at times counted in the old phase, so the candidates formed from them can be false or lost. Release 2.1 sends such candidates as valid. Release 2.2 sends no candidate instead, for a window of ``VETO_BC`` = 18 BC.
+A BC phase error means that a ``bc_clk`` edge reached the core in the wrong phase. The core reloads its phase counter to 2 and sets ``STATUS`` bit 8, and one BC lasts 2 core cycles (an early slip) or 4 (a late slip). Hits that are in the deskew lines or in the forming window at that moment leave them at times counted in the old phase, so the candidates formed from them can be false or lost. Release 2.1 sends such candidates as valid. Release 2.2 and later send no candidate instead, for a window of ``VETO_BC`` = 18 BC.
 
 The internal flag ``phase_error`` is high for one core cycle, the cycle after the reload, in which the phase is always 2. A 5-bit count is loaded with ``VETO_BC`` in that cycle and counts down by one in each later phase-2 cycle, down to zero. While the count is not zero, every load of the tower candidate (in phase 1 of each BC) takes 0xFF, as if no tower had fired. The window therefore starts at the first candidate load after the flag, in the BC after the flag, and covers 18 loads. A second error reloads the count to 18, and ``rst_n`` clears it. The veto is held off while ``test_mode`` is high.
 
@@ -422,7 +424,7 @@ The internal flag ``phase_error`` is high for one core cycle, the cycle after th
 
    * - Item
      - Release 2.1
-     - Release 2.2
+     - Release 2.2 and later
    * - Tower candidate, in the 18 loads after a phase error
      - Winner, or 0xFF when no tower fired
      - 0xFF
@@ -448,11 +450,11 @@ The window length follows from the deskew depth (36 thirds), the forming window 
 
 The history rule can carry a changed fire further while a pad starts a coincidence in at least one of every two thirds. The window covers such a run up to deskewed time *e* + 42, and no fixed window covers a longer one.
 
-The design never reads and writes one SRAM macro in the same core cycle. The release 2.2 testbench checks this for the three latency-buffer macros: their model stops a run in which a macro sees both its read and its write enable at one clock edge.
+The design never reads and writes one SRAM macro in the same core cycle. The testbench checks this for the three latency-buffer macros: their model stops a run in which a macro sees both its read and its write enable at one clock edge.
 
-The five count registers are spare flops, not scan cells, and are on no scan chain, so scan does not test them. With ``test_mode`` high the count cannot reach the candidate, so it is no unknown source in scan capture. Equivalence with the RTL is proved with ``test_mode`` and ``scan_en`` low.
+In release 2.2 the five count registers are spare flops, not scan cells, and are on no scan chain, so scan does not test them. Release 2.3 scans them like every other register. With ``test_mode`` high the count cannot reach the candidate, so it is no unknown source in scan capture. Equivalence with the RTL is proved with ``test_mode`` and ``scan_en`` low.
 
-Release 2.2 is made as a metal-only change of release 2.1: every cell keeps its master, name and place, the fill included, and the count and the veto are wired from release 2.1's spare cells (section Spare cells). The pinout, the pad cells and the port timing are release 2.1's. The RTL, testbench and model of release 2.2 are release 2.1's with the patches in ``eco/``, and ``rtl/``, ``tb/`` and ``model/`` stay release 2.1's.
+Release 2.2 is made as a metal-only change of release 2.1: every cell keeps its master, name and place, the fill included, and the count and the veto are wired from release 2.1's spare cells (section Spare cells). The pinout, the pad cells and the port timing are release 2.1's. Release 2.3 synthesizes the count and the veto with the rest of the RTL.
 
 Outputs after a slip
 ~~~~~~~~~~~~~~~~~~~~

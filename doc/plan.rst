@@ -777,3 +777,15 @@ After a BC phase error the hits in the deskew lines leave them at times counted 
 The veto is a metal-only change of release 2.1, made from its spare cells on its final database. It needs five flops, about 16 gates for the count and 8 gates in front of the ``cand_tower`` registers, whose inputs have over 6 ns of setup slack. The count's cluster gates open on the existing phase-2 decode, which is high in exactly the cycle in which the error is flagged. Since about half of the spare outputs lie under other nets' Metal2 and cannot be reached, the cells are chosen by the free via landing points on their outputs, nearest cluster first, and the change spreads over 11 clusters. The changed nets are routed in a scratch session with every other net held as special wiring, and their wiring is copied back, so that the clock tree and the neighbours keep their wires. A neighbour is released only where the router cannot clear a violation against it. Hold can only be mended with spare buffers, and antennas only by jumpers to a higher layer, since no diode can be added.
 
 The change is proved with its own sign-off configuration, which keeps every cell of release 2.1 (``frozen``: ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``) and proves the chip equal to a fresh synthesis of the patched RTL. The front-end fill of release 2.1 is reused as it is, so that only the masks of Metal1 to Metal5 and Via1 to Via4 change (``make gds-layers``).
+
+Repairs in a new layout (release 2.3)
+-------------------------------------
+
+Release 2.3 is built again from synthesis in release 2.1's pad ring, outline, macro row and power grid, with the same flow and targets. Its RTL is release 2.2's, with the veto count in ``ptt_tower`` written into the RTL and scanned like every other register, and two repairs in ``ptt_ctl``:
+
+- ``STATUS`` bits 3:0 load the synchronized overflow flags of the links in every cycle, so a reset of the link clears its bit and a write of 1 leaves it. Before the repair they were sticky in the core domain, so an overflow during the bring-up, before the BCR, stayed set for good and hid a later overflow.
+- A read that finds a readback pending raises no ``reg_read``, so no unit acts on it and an ignored ``MAP_DATA`` read leaves ``MAP_ADDR``. The read is judged at the end of its packet, two BC before the readout judged it until now.
+
+The scan stitch orders each chain segment as the snake over 50 um columns that its comment describes. The old sort took the height first and the column only for ties, so consecutive flops hopped across the whole width of their band. Shorter hops leave less wire and less shift-mode hold repair, where the hold-buffer target is missed. The mean and longest hop of the routed chip are measured with ``make chain-hops``.
+
+Release 2.2's metal-only change no longer applies to the new layout. Its patches, flow scripts, make files (``veto.mk``, ``veto_bench.mk``, ``gds_layers.mk``) and sign-off configuration (``signoff/ptt_chip_veto.toml``) stay in the tree outside the build and CI, and run at commit bbe4f17, where ``rtl/`` is release 2.1's.
