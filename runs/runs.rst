@@ -246,3 +246,23 @@ One row for each run that reached a stage. Timing is at the slow corner (1.08 V,
      - 0 router violations; deck DRC passed
      - 33,056
      - 671,346
+   * - release 2.1 rebuilt for the chain measurement (``release_2_3.rst``)
+     - bbe4f17 (clean clone, ``make eco NUM_CORES=14``, lowest priority beside release 2.3)
+     - Routed chip after the ECO; final database byte-identical to release 2.1's release run; chain hops and hold-buffer share measured
+     - +0.367 (func, flow, slow)
+     - 0
+     - func +0.054, shift +0.053 (flow, fast)
+     - 0 (global route)
+     - 0 router violations
+     - 33,056
+     - 671,346
+   * - release 2.3, release run (``release_2_3.rst``)
+     - 4e43b2c (clean clone, ``make gds NUM_CORES=14``), ``make signoff SIGNOFF_FLAGS=--record`` at 5b0acc5, ``signoff run --release`` at c4db435
+     - GDS, whole sign-off (SIGNOFF PASS, 30 passed, record written), own checks, power breakdown, release bars
+     - +0.523 (func, sign-off, slow)
+     - 0
+     - func +0.054, shift +0.054 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations; deck DRC passed
+     - 32,707
+     - 666,280
