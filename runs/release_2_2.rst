@@ -3,6 +3,8 @@ Release 2.2: candidate veto after a BC phase error
 
 Release 2.2 adds the candidate veto after a BC phase error (specification, section Candidate veto after a BC phase error) as a metal-only change of release 2.1. The count, its logic and the eight gates in front of the ``cand_tower`` registers are wired from release 2.1's spare cells on release 2.1's final database, and no cell is added, removed, moved or resized (``veto.mk``, ``flow/eco_veto.tcl``, ``flow/eco_veto_route.tcl``).
 
+Release 2.2 was signed off on this staged build and had no clean release run. Release 2.3 builds the veto from synthesis (run record Release 2.3), and the make targets and scripts named here run at commit bbe4f17.
+
 Release 2.1 reference
 ---------------------
 

@@ -208,17 +208,16 @@ Release targets
      - 45, 141.3 um
      - 45, 141.9 um
      - ``make spare-check``
-   * - Pinout
-     - unchanged
+   * - Pinout and hand-off views
+     - unchanged pinout, views read back
      -
-     - ``doc/pinout.csv`` written again from the final database, identical
-     - ``make pinout``
+     - ``doc/pinout.csv`` written again from the final database, identical; ``views_check: PASS, 0 failures``, the views' timing within 2.7 ps of sign-off in every mode and corner, and ``make views-check-bad`` failing on a truncated LEF and a foreign SPEF
+     - ``make pinout``, ``make views views-check``
 
 Failed or not checked
 ---------------------
 
 - The skew and hold-buffer targets stay missed (``tb/pending``). The insertion target, missed by release 2.1, is met.
 - The kit's extra DRC rules were not run, as for every release of over 10,000 cells.
-- The hand-off views (``make views views-check``) were not written for release 2.3. Only the pinout was written again, and it equals ``doc/pinout.csv``.
 - The new tests cover the ignored read in one run and one seed, and the overflow bits on one random link in ``test=reset_link`` and on link 3 in ``test=link_align``. A write of 1 to bits 3:0 while the flag is set does not tell the two versions apart, since the old register set the bit again from the flag in the next cycle, and the fault is caught by the reads during and after the link reset. The overflow model takes two bounds from this bench, not from the specification: the highest fill that never overflows (6) and the shortest transport delay (2 BC). The overflow bit of a drifting link is not checked until it is first seen set.
 - The bring-up overflow that can leave bit 0 set after ``rst_n`` does not occur in this bench, whose front end sends zeros until the BCR.

@@ -38,22 +38,21 @@ The release run built the chip in a fresh clone of commit 4e43b2c beside the pro
 | Router violations, antennas, DRC, LVS | none | 0, 0, DRC passed (extra rules not in the verdict), LVS 26 of 26 | same | sign-off |
 | Placed cells, wire length | about 31,000 planned | 32,707 placed cells, 2.207 m of wire | 33,056, 2.764 m | sign-off `size`, `record` |
 | Die outline and utilization | release 1.x's outline | 4092.00 x 1277.64 um; 50.8% placed, 56.6% routed | 51.0%, 56.9% | sign-off `goals`, `make utilization` |
-| Pinout | unchanged | doc/pinout.csv written again from the final database, unchanged | | `make pinout` |
+| Pinout and hand-off views | unchanged pinout; views read back | doc/pinout.csv written again from the final database, unchanged; the views of release 2.3 read back with 0 failures, their timing within 2.7 ps of sign-off | | `make pinout`, `make views views-check` |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 100% and 100%; 99.2% of lines, 98.9% of branches | 100%, 95%; 99.2%, 98.9% | sign-off `mutants`, `coverage` |
 
 **Release 2.2** added the candidate veto as a metal-only change of release 2.1, wired from release 2.1's spare cells on its final database with only Metal1 to Metal5 and Via1 to Via4 changed (runs/release_2_2.rst). It was signed off on a staged build (`signoff run signoff/ptt_chip_veto.toml --record`, SIGNOFF PASS, 30 passed) and never had a clean release run; release 2.3 carries its function from synthesis. Its patches (`eco/`), make files (`veto.mk`, `veto_bench.mk`, `gds_layers.mk`), flow scripts (`flow/eco_veto*.tcl`, `scripts/veto_*`, `scripts/spare_access.py`, `scripts/wire_shapes.py`) and sign-off configuration stay in the tree, outside the build and CI. They run at commit bbe4f17, where `rtl/` is release 2.1's and `make signoff` builds and signs off release 2.1 and then release 2.2.
 
 **Release 2.1** is commit 49564b7 (tag v2.1): release 2.0's function with the gate branch of the clock tree rebuilt, a set of control registers for each SRAM macro and 45 spare-cell clusters (runs/release_2_1.rst). **Release 2.0** is commit ce39ad7 (tag v2.0, runs/release_2_0.rst), with the core_clk registers clock-gated for power. **Release 1.1** is commit 95eb2c2: release 1.0 with the latency-buffer parity check, made as a functional ECO on release 1.0's routed database (runs/eco_parity.rst, runs/release_1_1.rst). **Release 1.0** is commit 04eab2e (tag v1.0, runs/release.rst). Each is built and signed off from its own commit: check it out in a clean clone and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` (release 2.1 used NUM_CORES=14).
 
-Closed for release 2.3: the two RTL repairs with their tests and planted faults, the veto in the RTL with its slip runs, the snake order of the scan stitch with its check (`make snake-order`) and the chain measurement (`make chain-hops`), the specification and integration notes on the marker window, dropped hits, reads, readbacks and copies, the release run with sign-off, own checks and power breakdown, review rows P1 to P3 and the run record runs/release_2_3.rst.
+Closed for release 2.3: the two RTL repairs with their tests and planted faults, the veto in the RTL with its slip runs, the snake order of the scan stitch with its check (`make snake-order`) and the chain measurement (`make chain-hops`), the specification and integration notes on the marker window, dropped hits, reads, readbacks and copies, the release run with sign-off, own checks, power breakdown and hand-off views, review rows P1 to P3 and the run record runs/release_2_3.rst.
 
-Closed: the specification and reference model, the full RTL of every unit, the self-checking testbench with its twelve runs, mutants, coverage and planted faults in CI, the constraints for both modes, the flow from synthesis to a sealed and filled GDS with scan, clock gates, a rebuilt gate branch of the clock tree, spare cells, shift-mode hold repair and an ECO stage, flow timing that agrees with sign-off in every mode and corner, the project's own checks, clock gating with its proofs (`make proofs`), the lane proof across BC phase slips, the netlist checks of the triplicated registers and of the SRAM control registers, the hand-off views with their read-back (`make views views-check`, last run on release 2.2) and the integration notes (doc/integration.rst).
+Closed: the specification and reference model, the full RTL of every unit, the self-checking testbench with its twelve runs, mutants, coverage and planted faults in CI, the constraints for both modes, the flow from synthesis to a sealed and filled GDS with scan, clock gates, a rebuilt gate branch of the clock tree, spare cells, shift-mode hold repair and an ECO stage, flow timing that agrees with sign-off in every mode and corner, the project's own checks, clock gating with its proofs (`make proofs`), the lane proof across BC phase slips, the netlist checks of the triplicated registers and of the SRAM control registers, the hand-off views with their read-back (`make views views-check`) and the integration notes (doc/integration.rst).
 
 Open (tb/pending lists the two missed targets):
 
 - The rising-edge core_clk skew is 0.412 ns at the slow corner against the target of 0.25 ns (limit 0.6). The only scan clock gate of the kit, `sg13g2_slgcp_1`, is weak, so a gate with the two buffer levels below it takes about 0.5 ns, while the free tree crosses the 3.4 mm core in about 1.3 ns and runs about 0.2 ns faster on the extracted chip than its estimate at the tree (runs/release_2_1_trial.rst).
 - The hold buffers and delay cells take 1.52% of the cell area against the target of 0.5%. The shift-mode repair at the tree inserts 445 of the 612, where a chain steps between registers of the gated and free branches. The snake order cut the hops to under a third, but left less wire delay on those steps, so that repair inserted 26 more buffers than in release 2.1 (runs/release_2_3.rst).
-- The hand-off views were not written again for release 2.3. Only the pinout was, and it is unchanged.
 - The tests of the repairs cover the ignored read in one run and one seed, and the overflow bits on one random link and on the drifting link. The overflow model takes the highest safe FIFO fill (6) and the shortest transport delay (2 BC) from this testbench, and no run has a link overflow during the bring-up before the BCR.
 - The history rule of the logical pads can carry a changed fire past the veto window while a pad starts a coincidence in at least one of every two thirds. The window covers such a run to deskewed time *e* + 42 (specification, section Candidate veto after a BC phase error). The slip runs hold the downlink back around each slip instead of modelling the lost or repeated nibble and readout byte, and no run simulates the veto with `test_mode` high. The SRAM model's read-and-write check uses `$error`, which stops a Verilator run (as sign-off's) but not an Icarus one.
 - The power-by-unit report of `make trial-power` groups a clock gate held shut (the spare gates) as a clock cell, where sign-off groups it as logic, so the trial breakdown fails its group check by the spares' 0.08 mW. Timing sees the unused spare flops without a clock, because their gate's enable is tied low.
