@@ -10,7 +10,7 @@ The picture shows the routed chip of release 2.3 (`make picture-routed`; the pla
 
 **Release 2.3** is built again from synthesis. Its RTL is release 2.2's, with the candidate veto after a BC phase error (specification, section Candidate veto after a BC phase error) in `rtl/` and its count scanned, and two repairs: `STATUS` bits 3:0 follow the links' overflow flags, so a link reset clears them and a write of 1 does not, and a read that meets a pending readback is ignored at the end of its packet, before any unit acts on it, so an ignored `MAP_DATA` read leaves `MAP_ADDR`. The scan stitch orders each chain segment as a snake over 50 um columns. The testbench carries release 2.2's slip runs and the new tests, and sign-off's `faults` check plants both faults again, removes the veto and makes latency-buffer SRAM 2 read in its write cycles, and needs the testbench to fail on each (runs/release_2_3.rst).
 
-The release run built the chip in a fresh clone of commit 4e43b2c beside the project, with an empty build folder and an empty HOME (`make gds NUM_CORES=14`, 67 min). At commit 5b0acc5, which changes only the testbench, model and documents, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` rebuilt no stage and gave **SIGNOFF PASS, 30 passed**, with every own check and the power breakdown passing. `signoff run signoff/ptt_chip.toml --release` then ran on that build at commit c4db435, which adds the record: **SIGNOFF PASS, 31 passed**, the record, goals, lock and planted faults included. Every release 2.3 figure below comes from that build. Release 2.1's come from its release run, whose final database a rebuild at commit bbe4f17 matched byte for byte (sha256 d69703ff...0e923b0) for the chain measurement.
+The release run built the chip in a fresh clone of commit 4e43b2c beside the project, with an empty build folder and an empty HOME (`make gds NUM_CORES=14`, 67 min). At commit 5b0acc5, which changes only the testbench, model and documents, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` rebuilt no stage and gave **SIGNOFF PASS, 30 passed**, with every own check and the power breakdown passing. `signoff run signoff/ptt_chip.toml --release` then ran on that build at commit c4db435, which adds the record: **SIGNOFF PASS, 31 passed**, the record, goals, lock and planted faults included. Release 2.3 is commit c4db435 (tag v2.3), and later commits change only documents and run records. Every release 2.3 figure below comes from that build. Release 2.1's come from its release run, whose final database a rebuild at commit bbe4f17 matched byte for byte (sha256 d69703ff...0e923b0) for the chain measurement.
 
 | Target | Limit | Release 2.3 | Release 2.1 | Run |
 |---|---|---|---|---|
